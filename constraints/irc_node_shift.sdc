@@ -1,0 +1,61 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take a wider derate at every corner
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# TEST CONTROLS
+# Shift: every scan flop takes its scan input, clock gates are open and the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# CORE PORTS
+set core_scan_in {}
+set core_scan_out {}
+foreach chain {0 1 2 3 4 5 6 7} {
+  lappend core_scan_in scan_in\[$chain\]
+  lappend core_scan_out scan_out\[$chain\]
+}
+set core_inputs [get_ports [concat ant_* rec_* chain_in_* bcast_in_* cov_ready $core_scan_in]]
+set core_outputs [get_ports [concat chain_out_* bcast_out_* cov_data cov_valid $core_scan_out]]
+set core_clock [at_mean_arrival clk]
+
+set_input_delay {*}$core_clock -max 4000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# RING PORTS
+set ring_inputs [get_ports {ring_in_* scan_in[8]}]
+set ring_outputs [get_ports {ring_out_* scan_out[8]}]
+set ring_clock [at_mean_arrival ring_clk]
+
+set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# ASYNCHRONOUS RESETS
+# With the synchronizers bypassed the reset pins reach the reset tree directly. They are static during shift,
+# so bound the wire to one core cycle as in function.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Static during shift, so no hold relation at the pin
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

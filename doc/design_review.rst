@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan, and who worked concrete cases through it. Every fault below failed the
+plan as first written. The fixes are in the specification; the last column names
+the bench run (``+test=NAME``) or flow run that covers each one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A middle node held in core reset for 200 cycles of a data symbol. With
+       nodes kept in step by counting alone, downstream nodes push more than
+       they pop, then add entries of the wrong element until every one is
+       reset; the node's counters and sample pointers restart at random.
+     - high
+     - The chain is aligned by time (``T(n, l)``). A missing beat adds zero and
+       counts a MISS; a stray beat passes and counts. A SLOT frame restarts the
+       counters on the same element in every node; a node out of reset stays in
+       pass-through until then.
+     - ``reset_core``, ``errors``
+   * - R2
+     - Sixteen APPLY packets spread over the ring straddle a slot boundary, so
+       half the chain runs the old layer mask and half the new one; lagging RS
+       elements take the new slot's configuration; a ring write or reset
+       between APPLY and the switch changes what is applied.
+     - high
+     - APPLY copies the shadows into a core-side pending set with a target
+       slot, switched at that slot's start in every node. RS descriptors carry
+       their own slot's configuration.
+     - ``apply``, ``reset_ring``
+   * - R3
+     - A single current/next coefficient register misses at every RS-to-data
+       transition, when RS elements of late subbands interleave with data
+       elements of early ones; the element then overruns its window.
+     - high
+     - Two ping-pong halves, each loaded for the next element with a fixed
+       latency.
+     - ``workload``, ``random1``, ``random2``
+   * - R4
+     - RS contributions skip whitening and overtake data contributions, so
+       chain beats collide; the tail forwards RS sums that the root cannot tell
+       from data.
+     - medium
+     - Every element takes the same latency ``D``; the tail forwards data beats
+       only.
+     - ``workload``, ``random1``
+   * - R5
+     - Projection matrices written under traffic are torn across a subband's
+       four reads, and nodes disagree during an RS symbol.
+     - medium
+     - PRJ is written only while the node is disabled; otherwise the word is
+       refused and flagged.
+     - ``ring``
+   * - R6
+     - A broadcast frame framed by counting is broken by a gap, and downstream
+       nodes write wrong factors and take the next header as body. A frame for
+       the bank in use reaches the chain's nodes at different times.
+     - high
+     - Contiguous frames with a sync pattern, abort and hunt on a gap; a
+       FACTOR frame is judged as at the head and refused for the bank in use.
+     - ``errors``
+   * - R7
+     - The root holds ``cov_ready`` low across the next RS symbol; the single
+       covariance copy is overwritten mid-readout and two slots are mixed with
+       no framing.
+     - medium
+     - A header (slot, count) leads each readout; an overrun is cut and
+       flagged. The second review extends this (case S3).
+     - ``errors``
+   * - R8
+     - Flops behind a clock gate that never opens (the covariance unit outside
+       the tail) are never reset; ``cov_valid`` is unknown.
+     - medium
+     - Gates are forced open while the reset tree holds reset.
+     - four-state reset simulation, ``reset_core``
+   * - R9
+     - Ports accept beats while the reset travels down the pipelined tree.
+     - medium
+     - Port acceptance and output valids follow a register of the domain that
+       closes at the first edge of reset (see S4, S5).
+     - ``reset_core``, ``reset_ring``
+   * - R10
+     - ``chain_out`` cannot meet 350 ps from the clock pin with the clock
+       entering on the north edge: about 170 ps remain for insertion against a
+       balanced tree of 300 to 370 ps.
+     - high
+     - ``clk`` on the east edge beside the ``chain_out`` pins; the 49
+       ``chain_out`` registers on a short ungated branch, listed as a timing
+       offset; a negative minimum input delay on ``chain_in``.
+     - placed timing at SS; sign-off timing
+   * - R11
+     - About 600 always-on flops and SLVT leakage give an idle floor of 18 to
+       25% of full load.
+     - medium
+     - Port data registers behind valid-enabled gates, configuration loaded on
+       APPLY only, always-on logic in LVT, the same slot timing for all three
+       workloads.
+     - power reports of ``workload``, ``idle``, ``partial``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A FACTOR frame for slot s+1 passes the head one cycle before slot s+1
+       starts. Its bank is not in use there, so every node accepts it, but the
+       head has the new factor at once and node 15 only 45 cycles later, while
+       all read it at the same cycle. The chain mixes new and stale factors for
+       a whole subband and no flag is set.
+     - high
+     - A FACTOR frame is also refused within 64 cycles of a SLOT header (as
+       seen at the head), and whenever it names the announced slot's bank.
+       Accepted frames then reach node 15 before the slot starts.
+     - ``errors``
+   * - S2
+     - Reconstruction and stored samples lose alignment after a rejoin or one
+       early beat, and nothing restores it: every later residual is wrong until
+       a core reset.
+     - high
+     - An RSMARK frame marks each slot's first reconstruction; the node
+       realigns there and discards reconstructions until it is aligned. A
+       reconstruction with no stored sample makes the node unaligned until the
+       next mark.
+     - ``errors``, ``reset_core``
+   * - S3
+     - After an overrun the plan drops the rest of the readout; the root, which
+       cannot tell, takes the next slot's header as data and stays out of step.
+       The drop also withdraws a beat offered with valid high.
+     - high
+     - The readout keeps its length: beats after the overrun carry zero, a
+       status beat ends every readout and reports it incomplete, no beat is
+       withdrawn, and no new readout starts before the status beat is taken.
+     - ``errors``
+   * - S4
+     - The synchronizer's output falls asynchronously and forces clock gates
+       open, SRAM clock gates included, and drops output valids near the
+       neighbour's capture edge: a runt SRAM clock can corrupt PRJ, and the
+       neighbour's valid flop can go metastable.
+     - medium
+     - Gates, ports and valids follow a register of the domain. SRAM clock
+       gates are not forced open, and SRAM writes are blocked in reset.
+     - four-state reset simulation, ``reset_core``
+   * - S5
+     - Ports open when the synchronizer releases, while the reset tree still
+       holds the units; a ring packet starting then loses its first bytes, and
+       the rest looks like a new packet downstream.
+     - medium
+     - Ports open one cycle after the last tree stage releases (edge R+4); the
+       ring and broadcast ports also wait until their valid has been low for
+       one cycle.
+     - ``reset_ring``, ``reset_core``
+   * - S6
+     - One minimum input delay of -0.2 ns on ``chain_in`` cannot hold at FF
+       and meet setup at SS together: the path may be at most 1.4 times slower
+       at SS than at FF, while the corners differ by about two.
+     - medium
+     - The minimum input delay is set for each corner from that corner's early
+       ``chain_out`` launch; hold buffers are sized at FF and their delay is
+       checked against the setup budget at SS.
+     - placed and sign-off timing on ``chain_in_*`` at SS and FF

@@ -1,0 +1,399 @@
+Elderberry-IRC node specification
+=================================
+
+The node ``irc_node`` is the interference-whitening stage of the 64-antenna uplink
+chip. It serves four antennas of one four-layer group. On reference-signal (RS)
+symbols it subtracts the channel estimator's reconstruction from the stored
+received samples, projects the residual onto the four layers and adds the result
+into the chain. The tail node of a chain accumulates the 4x4 covariance of the
+chain sum per subband and sends it to the root. On data symbols the node
+projects the samples, applies the whitening factor broadcast by the root and adds
+the result into the chain. The chip has four chains of sixteen nodes.
+
+This document is the reference for the RTL, the Python model and the testbench.
+Ports, registers, frame formats and the outcome of every contention are given in
+the interface document (Elderberry-IRC node interface). The implementation is a
+single hard macro in ASAP7 at 1.0 GHz.
+
+Conventions
+-----------
+
+- Cycle *c* of ``clk`` is the period that begins at rising edge *c*. An input
+  "in cycle *c*" is presented during cycle *c* and captured at edge *c+1*. An
+  output "in cycle *c*" is launched by edge *c* and valid during cycle *c*.
+- All numbers are two's complement unless marked unsigned.
+- ``round(v, s)`` is ``floor((v + 2**(s-1)) / 2**s)``: add half and shift right
+  arithmetically.
+- ``sat(v, w)`` clamps *v* to ``[-2**(w-1), 2**(w-1) - 1]``.
+- A complex value is written (re, im). In every packed field the real part is in
+  the lower bits.
+- ``FOLD`` (cycles per processed element) is 8. It is the package constant
+  ``irc_pkg::FOLD`` and may be set between 7 and 10.
+- ``D`` (``ELEMENT_LATENCY``) is 48 cycles, at every ``FOLD``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Packing
+   * - Antenna sample
+     - 16-bit I and Q
+     - antenna *a* in bits ``[32a+31:32a]``, I in the lower half
+   * - Reconstruction
+     - as the sample
+     - as the sample
+   * - Residual
+     - 17-bit I and Q, exact difference
+     - internal
+   * - Projection coefficient
+     - 12-bit I and Q, 1.0 = 2048
+     - PRJ word: antenna *a* in bits ``[24a+23:24a]``, real in the lower 12
+   * - Whitening factor entry
+     - 16-bit, 1.0 = 16384
+     - see FACTOR frames in the interface document
+   * - Chain value
+     - 24-bit I and Q, saturating
+     - ``[23:0]`` real, ``[47:24]`` imaginary
+   * - Covariance entry
+     - 32-bit, saturating
+     - see the readout in the interface document
+
+Arithmetic
+----------
+
+Projection
+~~~~~~~~~~
+
+For an element with input vector *x* (four complex values: the samples of a data
+element, sign-extended to 17 bits, or the residuals of an RS element) and the
+projection matrix *P* of its subband (four rows, one a layer, of four complex
+coefficients, one an antenna):
+
+- ``acc_l = sum over a of P[l][a] * x[a]``, complex and exact (at most 32 bits).
+- ``y_l = sat(round(acc_l, 8), 24)``, real and imaginary parts separately.
+- ``y_l = 0`` for every layer that is not in the element's layer mask.
+
+Residual: ``r[a] = sample[a] - reconstruction[a]``, exact in 17 bits, per part.
+
+Whitening
+~~~~~~~~~
+
+Data elements only. The factor *L* of the element's subband is lower triangular
+with real diagonal entries ``L00 L11 L22 L33`` and complex entries ``L10 L20 L21
+L30 L31 L32``:
+
+- ``w_i = L_ii * y_i + sum over j < i of L_ij * y_j``, complex and exact.
+- ``z_i = sat(round(w_i, 14), 24)``, per part.
+
+RS elements are not whitened: ``z_i = y_i``.
+
+Chain add
+~~~~~~~~~
+
+``out = sat(in + z_l, 24)`` per part, where *in* is the chain input beat or zero.
+
+Covariance
+~~~~~~~~~~
+
+At the tail, for each processed RS element, *s* is the vector of the tail's
+chain sums (after its own add and saturation) for the active layers, with zero
+for inactive layers. The sixteen entries, in this order (*q* = 0 to 15):
+
+- q0 to q3: ``s_i.re * s_i.re + s_i.im * s_i.im`` for i = 0 to 3.
+- q4 to q15: the real and imaginary parts of ``s_i * conj(s_j)`` for (i, j) =
+  (1,0), (2,0), (2,1), (3,0), (3,1), (3,2); real
+  ``s_i.re*s_j.re + s_i.im*s_j.im``, imaginary ``s_i.im*s_j.re - s_i.re*s_j.im``.
+
+Each exact term *e* becomes ``t = round(e, 16)``. Per subband and symbol the node
+keeps ``acc_q``: at an element marked first of its subband ``acc_q = sat(t_q,
+32)``, otherwise ``acc_q = sat(acc_q + t_q, 32)``. At an element marked last of
+its subband the subband is written back: ``mem_q = acc_q`` in the slot's first
+RS symbol, otherwise ``mem_q = sat(mem_q + acc_q, 32)``. Entries 0 to 7 are kept
+in COV0 and 8 to 15 in COV1, at word address equal to the subband, entry *q* in
+bits ``[32(q mod 8)+31 : 32(q mod 8)]``.
+
+Slot structure
+--------------
+
+A slot has ``symbols`` symbols (1 to 14). A symbol has ``12 * prbs`` elements
+(prbs 1 to 273). Element *e* of a symbol belongs to subband ``floor(e / (12 *
+sb_size))`` (sb_size 1 to 15 PRBs). The subband count ``ceil(prbs / sb_size)``
+must not exceed 64. Symbol *y* is an RS symbol when bit *y* of ``rs_mask`` is set.
+The slot's first and last RS symbols are the lowest and highest set bits of
+``rs_mask`` below ``symbols``.
+
+Slot start
+~~~~~~~~~~
+
+The root sends a SLOT frame once a slot. A node at position *k* sees its header
+``3k`` cycles after the head. If the node sees the header of SLOT(s) in cycle
+*h*, the slot starts at cycle ``S = h + 64 - 3k``, the same cycle of the chip in
+every node. The first element on ``ant_*`` in cycle *S* or later is element 0 of
+symbol 0 of slot *s*. At that element:
+
+- a pending configuration whose target slot is *s* becomes the active one;
+- the node runs slot *s* if the active configuration is enabled, and otherwise
+  is in pass-through.
+
+A node without placement (after a core reset, before the first APPLY) ignores
+SLOT and RSMARK frames. A SLOT frame seen before the previous one's start cycle
+replaces it.
+
+Element stream while running
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each element on ``ant_*`` advances the element counter, in order through the
+symbols of the slot. An element of an RS symbol is stored in SMP; an element of
+a data symbol is processed. After the last element of the last symbol the node
+ignores ``ant_*`` until the next slot start. In pass-through the node ignores
+``ant_*`` and ``rec_*``, adds nothing, stores nothing and forwards the chain.
+
+Rate rules
+~~~~~~~~~~
+
+- An element on ``ant_*`` less than ``FOLD`` cycles after the previous accepted
+  ``ant_*`` element is dropped: not stored or processed, counted in DROP, and it
+  still advances the element counter. The same holds on ``rec_*``, where a
+  dropped element still takes its stored sample.
+- A processed element (a data element on ``ant_*``, or a reconstruction element
+  paired with a stored sample) less than ``FOLD`` cycles after the previous
+  accepted processed element is dropped and counted in DROP. When a data
+  element and a reconstruction element arrive in the same cycle, the data
+  element is taken.
+- Accepted elements are processed in the cycle they arrive: this cycle is the
+  element's window start *t*.
+
+Reference-signal storage and reconstruction
+-------------------------------------------
+
+SMP is a circular buffer of 256 samples. At the first stored element of each RS
+symbol the node makes a descriptor (slot, configuration fields, first and last RS
+symbol flags, SMP start address) in a four-entry FIFO. A symbol whose descriptor
+finds the FIFO full is not stored; a sample that finds SMP full is not stored.
+Both set flag OVERFLOW.
+
+Each element on ``rec_*`` is paired with the oldest stored sample that has not
+yet been paired, and takes its tag from that sample's descriptor (element index,
+hence subband). A sample counts as stored from the cycle after its ``ant_*``
+cycle.
+
+The root marks the start of each slot's reconstruction with an RSMARK frame. If
+the node sees the header of RSMARK(s) in cycle *h*, the first element on
+``rec_*`` in cycle ``h + 64 - 3k`` or later is the slot's first reconstruction.
+At that element the node drops every descriptor, and its samples, older than
+slot *s* and pairs the element with the first sample of slot *s*. If there is no
+descriptor of slot *s*, the element is discarded and the node stays unaligned.
+
+A reconstruction element is discarded and counted in DISCARD when the node is
+unaligned or has no stored sample. After a core reset the node is unaligned; it
+becomes aligned at an RSMARK that finds its slot's descriptor. A discard for a
+missing sample makes the node unaligned until the next RSMARK, so one early
+beat cannot shift the rest of the slot.
+
+Chain schedule
+--------------
+
+The chain is aligned by time. Every node of a chain receives element *n* in the
+same cycle, and the node at position *k* sends layer *l* of element *n* on
+``chain_out`` in cycle::
+
+    T(n, l) = t_n + D + 4k + rank(l)
+
+where ``rank(l)`` is the number of active layers below *l*. There is one beat for
+each active layer of each processed element, in layer order.
+
+- The chain latency is exactly 4 cycles: the input beat that meets ``T(n, l)``
+  is the one on ``chain_in`` in cycle ``T(n, l) - 4``.
+- If ``chain_in_valid`` is low in that cycle, the node adds zero, sends the beat
+  and counts one MISS.
+- A ``chain_in`` beat in any other cycle passes to ``chain_out`` 4 cycles later
+  unchanged and counts one STRAY.
+- The head (position 0) treats ``chain_in`` as zero and counts neither.
+- The tail sends only data-element beats. Its RS sums go to the covariance unit,
+  and ``chain_out_valid`` stays low in those cycles.
+- In pass-through every ``chain_in`` beat passes 4 cycles later, uncounted.
+
+Contributions wait in a buffer of ``ceil(60 / FOLD) + 3`` elements.
+
+Broadcast
+---------
+
+``bcast_out`` repeats ``bcast_in`` exactly 3 cycles later, in every state but
+reset. The node parses the stream into frames (format in the interface
+document): a header beat, then a body for FACTOR frames, with valid high on
+every beat. A gap inside a frame or a header without the sync pattern or with an
+unknown type aborts the frame and sets flag ABORT. The parser then ignores
+beats until ``bcast_in_valid`` has been low for one cycle; the next beat is a
+header. Frames may follow each other without a gap.
+
+FACTOR frames
+~~~~~~~~~~~~~
+
+A FACTOR frame for slot *f* carries factors for ``count`` subbands from
+``first``. Let *a* be the slot of the last SLOT frame seen and *h_a* its header
+cycle. A FACTOR frame whose header the node sees in cycle *h* is refused and
+flagged REFUSED when ``f mod 2 == a mod 2`` or ``h - h_a < 64``. Since every
+node sees both headers with the same delay, every node of the chain makes the
+same decision, which is the one made at the head. The two conditions cover the
+bank of the announced slot and the bank of the slot that runs until it starts.
+A refused frame's body is consumed and ignored. Before the first SLOT frame
+after a core reset no frame is refused.
+
+Accepted subbands are written into bank ``f mod 2`` as each completes. A frame
+aborted part-way keeps the subbands it completed. ``first + count`` above 64 or
+``count`` of zero aborts the frame at its header.
+
+Data elements of slot *s* use the factors in bank ``s mod 2``.
+
+Configuration
+-------------
+
+The configuration ring runs on ``ring_clk``. Ring writes change shadow registers
+only. Writing APPLY copies, in one handshake across to ``clk``:
+
+- the placement (position and tail), which takes effect at once, and
+- the frame and RS-mask shadows with the target slot, into the pending set.
+
+The pending set becomes active at the start of its target slot (see Slot start).
+A later APPLY replaces a pending set. Ring writes and ring resets after the
+handshake do not change it. An APPLY whose request reached the core before a
+ring reset is applied whole; otherwise it is lost. A ring write to APPLY,
+PRJ_DATA3 or CLEAR while the crossing is busy is refused and sets flag BUSY.
+
+PRJ is written through PRJ_ADDR and PRJ_DATA0 to PRJ_DATA3. The write of
+PRJ_DATA3 sends the word across. The core writes it only when the active
+configuration is disabled, and otherwise refuses it and sets flag PRJ.
+
+Status registers on the ring are snapshots taken by the core and carried across
+continuously. A read returns a snapshot no more than 32 ring cycles old.
+
+Covariance readout
+------------------
+
+The tail reads out a slot's covariance once its last RS symbol's last subband is
+written back. The header is first presented in cycle ``T + 24``, where *T* is the
+tail's chain cycle of the last active layer of that element. Then come eight
+data beats for each subband in order, and one status beat. Each beat after the
+first is presented in the cycle after the previous one is taken. A readout that
+becomes due while another is still in progress waits, and its header is
+presented in the cycle after the other's status beat is taken. A newer due
+readout replaces a waiting one.
+
+A readout is in progress from its due cycle until its status beat is taken. If
+the tail sees an RS element marked last of its subband while a readout is in
+progress, the readout is overrun in cycle ``T' + 1``, with *T'* that element's
+last chain cycle. Every data beat first presented in that cycle or later
+carries zero data, the status beat reports the readout incomplete, and flag
+OVERRUN is set. The beat on the port at that moment is not changed or withdrawn.
+Covariance write-backs always win the SRAM port over the readout.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is released
+through a two-flop synchronizer and a two-stage reset tree. Let edge *F* be the
+first rising edge of the domain's clock at which the reset is low, and edge *R*
+the first at which it is high again.
+
+- Beats presented in the cycle that begins at edge *F* or later are refused, and
+  the domain's output valids are low from that cycle on.
+- From edge *R + 4* the domain runs: beats presented in the cycle that begins at
+  edge *R + 4* are accepted.
+- The ring and broadcast ports, after a reset, also ignore traffic until their
+  valid has been low for one cycle.
+- The minimum reset pulse is two cycles of the domain's clock.
+
+A core reset alone clears the placement and the active and pending
+configuration (the node is disabled), every element in flight, SMP and
+descriptor pointers, contributions, flags and counters, and any readout. It
+keeps the contents of all SRAMs and the ring's shadows. The node rejoins after
+an APPLY at the next SLOT frame of the APPLY's target slot.
+
+A ring reset alone clears the shadows, any partly received packet and the ring
+side of the crossing. The core keeps running on its active and pending sets.
+
+Clock gates are forced open while their domain's reset tree holds reset, so
+gated flops are reset too. The reset that forces them and closes ports comes
+from a register of the domain, never from the asynchronous pin directly. SRAM
+clock gates are not forced open, and SRAM writes are blocked during reset.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``ring_if``
+     - ring_clk
+     - ring stage, shadows, status snapshots, PRJ staging
+   * - ``cfg_cdc``
+     - both
+     - request and acknowledge crossing in both directions
+   * - ``sym_ctrl``
+     - clk
+     - placement, configuration sets, slot start, counters, rate rules, tags
+   * - ``sample_buf``
+     - clk
+     - SMP, descriptors, RSMARK alignment, residual
+   * - ``proj_unit``
+     - clk
+     - PRJ, coefficient register (two 384-bit halves), projection array
+   * - ``whiten_unit``
+     - clk
+     - FAC, factor write buffer, factor register, whitening array
+   * - ``contrib_fifo``
+     - clk
+     - contributions until their chain cycle
+   * - ``chain_unit``
+     - clk
+     - chain input, saturating add, output register
+   * - ``bcast_unit``
+     - clk
+     - 3-stage broadcast pipe, frame parser
+   * - ``cov_unit``
+     - clk
+     - covariance products and accumulation, COV0 and COV1, readout
+
+Every element carries a tag (``irc_pkg::element_tag_t``) with its kind, slot,
+subband, subband boundaries, layer mask, covariance flags, subband count and
+its port cycle modulo 256. Units decode their mode from the tag, so no mode
+signal spans the die. The element enters ``proj_unit`` 4 cycles after its window
+start, RS or data alike, since the residual needs an SMP read. The projection
+and whitening take a fixed number of cycles each, and RS elements pass a delay
+equal to the whitening. ``contrib_fifo`` computes the chain cycle from the tag's
+port cycle, the placement and the rank of each layer, so that the total equals
+``D``.
+
+Multipliers follow ``FOLD``: the projection needs 64 real products an element
+(17 x 12 bits), the whitening 32 (24 x 16) and the covariance 32 (24 x 24). Each
+array has ``ceil(products / FOLD)`` multipliers and works on one element for
+``FOLD`` cycles, with two or three pipeline stages.
+
+Clock gating and operand isolation
+----------------------------------
+
+- One gate for each unit, enabled from a register one cycle ahead, and one for
+  each SRAM clock pin.
+- Data registers of ``ant_*``, ``rec_*``, ``chain_in`` and ``bcast_in`` sit
+  behind gates enabled by the port's own valid. Only the valid flops run always.
+- Each multiplier reads only gated operand registers, so an idle multiplier's
+  inputs hold still. Layer lanes that the mask turns off are gated.
+- Configuration registers load only on APPLY.
+- Always-on logic (valid flops, counters, ``sym_ctrl``, the ring domain) uses LVT
+  cells only.
+- The clock gates' test enable is ``scan_en``.
+
+Scan
+----
+
+Full scan in mode ``shift``: both clocks at 10 ns, eight chains on ``clk`` and
+one on ``ring_clk``, ports ``scan_in[8:0]`` and ``scan_out[8:0]``. In
+``scan_mode`` the reset synchronizers are bypassed; their four flops are not on
+the chains, and no chain ends on a synchronizer's first stage.
