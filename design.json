@@ -7,6 +7,11 @@
     "rtl/reset_sync.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_64x256.sv",
+    "rtl/gated_register.sv",
+    "rtl/event_counter.sv",
+    "rtl/split_multiplier.sv",
+    "rtl/element_position.sv",
+    "rtl/frame_timer.sv",
     "rtl/reset_tree.sv",
     "rtl/ring_if.sv",
     "rtl/cfg_cdc.sv",
@@ -22,16 +27,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "irc_node_tb",
-    "files": ["tb/irc_node_tb.sv"],
+    "files": [
+      "tb/irc_node_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +76,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/irc_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/irc_node_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_element", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/irc_node_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_element",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

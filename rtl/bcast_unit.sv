@@ -1,0 +1,258 @@
+// Broadcast repeater and parser of slot, mark and factor frames.
+module bcast_unit
+  import irc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  // BROADCAST PORTS
+  input  logic [63:0]  bcast_in_data,
+  input  logic         bcast_in_valid,
+  output logic [63:0]  bcast_out_data,
+  output logic         bcast_out_valid,
+
+  // FRAME EVENTS
+  output logic         slot_seen,
+  output logic [7:0]   slot_number,
+  output logic         rsmark_seen,
+  output logic [7:0]   rsmark_slot,
+  output logic         frame_abort,
+  output logic         factor_refused,
+
+  // FACTOR WRITES
+  output logic         fac_write_valid,
+  output logic [7:0]   fac_write_address,
+  output logic [127:0] fac_write_data
+);
+
+  // BROADCAST PIPE
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        delay_valid;
+  logic [63:0] delay_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      delay_valid <= 1'b0;
+      bcast_out_valid <= 1'b0;
+    end else begin
+      beat_valid <= bcast_in_valid;
+      delay_valid <= beat_valid;
+      bcast_out_valid <= delay_valid;
+    end
+  end
+
+  gated_register #(
+    .WIDTH      (64),
+    .RESETTABLE (1'b0)
+  ) u_beat (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .load    (bcast_in_valid),
+    .d       (bcast_in_data),
+    .q       (beat_data)
+  );
+
+  gated_register #(
+    .WIDTH      (64),
+    .RESETTABLE (1'b0)
+  ) u_delay (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .load    (beat_valid),
+    .d       (beat_data),
+    .q       (delay_data)
+  );
+
+  gated_register #(
+    .WIDTH      (64),
+    .RESETTABLE (1'b0)
+  ) u_out (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .load    (delay_valid),
+    .d       (delay_data),
+    .q       (bcast_out_data)
+  );
+
+  // HEADER FIELDS
+  logic       hunting;            // beats are ignored until an idle cycle
+  logic       in_body;
+  logic       parse;
+  logic       header;
+  logic       body;
+  logic [7:0] header_slot;
+  logic [5:0] header_first;
+  logic [6:0] header_count;
+  logic       is_slot;
+  logic       is_rsmark;
+  logic       is_factor;
+  logic       factor_range_bad;
+  logic       header_abort;
+  logic       factor_start;
+  logic       gap;
+
+  assign parse = beat_valid & !hunting;
+  assign header = parse & !in_body;
+  assign body = parse & in_body;
+  assign gap = in_body & !beat_valid;
+
+  assign header_slot = beat_data[43:36];
+  assign header_first = beat_data[35:30];
+  assign header_count = beat_data[29:23];
+
+  assign is_slot = beat_data[63:48] == FRAME_SYNC && beat_data[47:44] == FRAME_SLOT;
+  assign is_rsmark = beat_data[63:48] == FRAME_SYNC && beat_data[47:44] == FRAME_RSMARK;
+  assign is_factor = beat_data[63:48] == FRAME_SYNC && beat_data[47:44] == FRAME_FACTOR;
+  assign factor_range_bad = header_count == 7'd0 || {2'b00, header_first} + {1'b0, header_count} > 8'd64;
+
+  assign header_abort = header && !is_slot && !is_rsmark && !(is_factor && !factor_range_bad);
+  assign factor_start = header && is_factor && !factor_range_bad;
+
+  // An aborting header hides the beats behind it up to the next idle cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hunting <= 1'b1;
+    end else begin
+      hunting <= (hunting | header_abort) & bcast_in_valid;
+    end
+  end
+
+  // LAST SLOT FRAME
+  logic       slot_known;
+  logic       slot_parity;
+  logic [6:0] slot_age;           // header cycles since the last SLOT header, held at 64
+  logic       refuse;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_known <= 1'b0;
+      slot_parity <= 1'b0;
+      slot_age <= 7'd64;
+    end else if (header && is_slot) begin
+      slot_known <= 1'b1;
+      slot_parity <= header_slot[0];
+      slot_age <= 7'd1;
+    end else if (!slot_age[6]) begin
+      slot_age <= slot_age + 7'd1;
+    end
+  end
+
+  assign refuse = slot_known && (header_slot[0] == slot_parity || !slot_age[6]);
+
+  // FRAME EVENTS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_seen <= 1'b0;
+      rsmark_seen <= 1'b0;
+      frame_abort <= 1'b0;
+      factor_refused <= 1'b0;
+    end else begin
+      slot_seen <= header && is_slot;
+      rsmark_seen <= header && is_rsmark;
+      frame_abort <= header_abort || gap;
+      factor_refused <= factor_start && refuse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header && is_slot) begin
+      slot_number <= header_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header && is_rsmark) begin
+      rsmark_slot <= header_slot;
+    end
+  end
+
+  // FACTOR BODY
+  logic       refusing;
+  logic       bank;
+  logic [1:0] beat_index;
+  logic [5:0] subband;
+  logic [5:0] last_subband;
+  logic       subband_complete;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_body <= 1'b0;
+    end else if (factor_start) begin
+      in_body <= 1'b1;
+    end else if (gap) begin
+      in_body <= 1'b0;
+    end else if (body && beat_index == 2'd3 && subband == last_subband) begin
+      in_body <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (factor_start) begin
+      refusing <= refuse;
+      bank <= header_slot[0];
+      beat_index <= 2'd0;
+      subband <= header_first;
+      last_subband <= header_first + header_count[5:0] - 6'd1;
+    end else if (body) begin
+      beat_index <= beat_index + 2'd1;
+      if (beat_index == 2'd3) begin
+        subband <= subband + 6'd1;
+      end
+    end
+  end
+
+  assign subband_complete = body && !refusing && beat_index == 2'd3;
+
+  // FACTOR WRITES
+  // A subband is written only once its fourth beat has arrived, so an aborted frame never leaves
+  // half a factor. Word 1 goes first, straight from the pipe, and word 0 follows two cycles later
+  // from the hold register, which keeps to one write every two cycles.
+  logic [127:0] word0;
+  logic         write_word1;
+  logic         write_wait;
+  logic         write_word0;
+  logic         write_bank;
+  logic [5:0]   write_subband;
+
+  gated_register #(
+    .WIDTH      (128),
+    .RESETTABLE (1'b0)
+  ) u_word0 (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .load    (body && !refusing && beat_index == 2'd2),
+    .d       ({delay_data, bcast_out_data}),
+    .q       (word0)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_word1 <= 1'b0;
+      write_wait <= 1'b0;
+      write_word0 <= 1'b0;
+    end else begin
+      write_word1 <= subband_complete;
+      write_wait <= write_word1;
+      write_word0 <= write_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (subband_complete) begin
+      write_bank <= bank;
+      write_subband <= subband;
+    end
+  end
+
+  assign fac_write_valid = write_word1 | write_word0;
+  assign fac_write_address = {write_bank, write_subband, write_word1};
+  assign fac_write_data = write_word1 ? {delay_data, bcast_out_data} : word0;
+
+endmodule
