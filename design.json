@@ -72,7 +72,8 @@
       "+test=head",
       "+test=random1",
       "+test=random2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/irc_model.py",

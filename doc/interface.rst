@@ -281,7 +281,10 @@ Registers
      - r
      - ``[15:0]`` discarded reconstruction elements, saturating
 
-Unlisted addresses read 0. STATUS bits 0 to 19, FLAGS bits 0 to 8 and the
+STATUS reports the target slot of the active set and of the pending set; the
+pending slot keeps its value after the set becomes active. Running means that
+the node is not in pass-through. Unlisted addresses and bits outside the fields
+read 0. STATUS bits 0 to 19, FLAGS bits 0 to 8 and the
 counters are snapshots from the core. FLAGS bit 9 is the ring's own and is
 cleared by a write to CLEAR or a ring reset. A write to a read-only register
 does nothing. The ring reset clears the shadows and the snapshot registers.
@@ -299,8 +302,9 @@ as follows.
      - Outcome
    * - SMP write (stored sample) against SMP read (reconstruction)
      - The read wins. The write waits in a one-entry buffer and is done in the
-       next cycle without a read. A reconstruction paired with a buffered
-       sample reads it from the buffer.
+       next cycle without a read. Reads are at least ``FOLD`` cycles apart and
+       follow their pairing by a cycle, so a paired sample is always in SMP
+       before it is read.
    * - PRJ load for the next element against a ring write of PRJ
      - Cannot meet: PRJ is written only while the active configuration is
        disabled, when no element is processed. A word that arrives while

@@ -179,7 +179,10 @@ Both set flag OVERFLOW.
 Each element on ``rec_*`` is paired with the oldest stored sample that has not
 yet been paired, and takes its tag from that sample's descriptor (element index,
 hence subband). A sample counts as stored from the cycle after its ``ant_*``
-cycle.
+cycle. The element index of a reconstruction is the number of samples of its
+descriptor paired before it, so a sample that was not stored shifts the later
+indices of its symbol. A descriptor leaves the FIFO once its symbol is complete
+and all its samples are paired.
 
 The root marks the start of each slot's reconstruction with an RSMARK frame. If
 the node sees the header of RSMARK(s) in cycle *h*, the first element on
@@ -212,7 +215,8 @@ each active layer of each processed element, in layer order.
   and counts one MISS.
 - A ``chain_in`` beat in any other cycle passes to ``chain_out`` 4 cycles later
   unchanged and counts one STRAY.
-- The head (position 0) treats ``chain_in`` as zero and counts neither.
+- The head (position 0) treats ``chain_in`` as zero, forwards none of it and
+  counts neither.
 - The tail sends only data-element beats. Its RS sums go to the covariance unit,
   and ``chain_out_valid`` stays low in those cycles.
 - In pass-through every ``chain_in`` beat passes 4 cycles later, uncounted.
@@ -240,8 +244,10 @@ flagged REFUSED when ``f mod 2 == a mod 2`` or ``h - h_a < 64``. Since every
 node sees both headers with the same delay, every node of the chain makes the
 same decision, which is the one made at the head. The two conditions cover the
 bank of the announced slot and the bank of the slot that runs until it starts.
-A refused frame's body is consumed and ignored. Before the first SLOT frame
-after a core reset no frame is refused.
+A refused frame's body is consumed and ignored. Every SLOT frame counts for
+this rule, whether or not the node is placed. Before the first SLOT frame after
+a core reset no frame is refused. FACTOR frames are judged and stored whether or
+not the node is placed or running.
 
 Accepted subbands are written into bank ``f mod 2`` as each completes. A frame
 aborted part-way keeps the subbands it completed. ``first + count`` above 64 or
@@ -283,7 +289,8 @@ becomes due while another is still in progress waits, and its header is
 presented in the cycle after the other's status beat is taken. A newer due
 readout replaces a waiting one.
 
-A readout is in progress from its due cycle until its status beat is taken. If
+A readout is due in the cycle its header would first be presented, ``T + 24``,
+and is in progress from then until its status beat is taken. If
 the tail sees an RS element marked last of its subband while a readout is in
 progress, the readout is overrun in cycle ``T' + 1``, with *T'* that element's
 last chain cycle. Every data beat first presented in that cycle or later
@@ -304,7 +311,9 @@ the first at which it is high again.
 - From edge *R + 4* the domain runs: beats presented in the cycle that begins at
   edge *R + 4* are accepted.
 - The ring and broadcast ports, after a reset, also ignore traffic until their
-  valid has been low for one cycle.
+  valid has been low in a cycle at or after edge *R + 4*. Ignored beats are
+  neither parsed nor forwarded, so a packet or frame cut by the reset never
+  reaches the next node.
 - The minimum reset pulse is two cycles of the domain's clock.
 
 A core reset alone clears the placement and the active and pending

@@ -891,7 +891,7 @@ def generate(target, names=None):
 def check():
     with tempfile.TemporaryDirectory() as scratch:
         generate(scratch)
-        comparison = filecmp.dircmp(scratch, CASES)
+        comparison = filecmp.dircmp(scratch, CASES, ignore=[name for name in os.listdir(CASES) if name not in RUNS])
         problems = []
 
         def collect(node, prefix):
@@ -914,8 +914,9 @@ def main():
     arguments = parser.parse_args()
     if arguments.check:
         return check()
-    if not arguments.runs and os.path.isdir(CASES):
-        shutil.rmtree(CASES)
+    if not arguments.runs:
+        for name in RUNS:
+            shutil.rmtree(os.path.join(CASES, name), ignore_errors=True)
     generate(CASES, arguments.runs)
     return 0
 

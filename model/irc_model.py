@@ -340,7 +340,6 @@ class CoreNode:
         self.pending_valid = False
         self.slot_armed = None
         self.last_slot_frame = None
-        self.last_slot_frame_any = None
         self.rsmark_armed = None
         self.running = False
         self.current_slot = 0
@@ -645,9 +644,8 @@ class CoreNode:
         if kind != FRAME_FACTOR:
             self.activity['header'].append(cycle)
         if kind == FRAME_SLOT:
-            self.last_slot_frame_any = (header['slot'], cycle)
+            self.last_slot_frame = (header['slot'], cycle)
             if self.placed:
-                self.last_slot_frame = (header['slot'], cycle)
                 self.slot_armed = (cycle + lead, header['slot'])
             return
         if kind == FRAME_RSMARK:
@@ -660,9 +658,6 @@ class CoreNode:
             self._abort(True)
             return
         refused = self._refused(self.last_slot_frame, header['slot'], cycle)
-        if not self.placed and refused != self._refused(self.last_slot_frame_any, header['slot'], cycle):
-            raise AmbiguousCase('%s: FACTOR frame judgement depends on SLOT frames seen while unplaced'
-                                % self.name)
         if refused:
             self._flag(FLAG_REFUSED)
         self.parser = 'body'

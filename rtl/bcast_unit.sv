@@ -27,18 +27,26 @@ module bcast_unit
 );
 
   // BROADCAST PIPE
+  logic        port_closed;       // first cycle out of reset
+  logic        port_hunting;      // no idle cycle seen since reset
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        delay_valid;
   logic [63:0] delay_data;
 
+  // After a reset the rest of a cut frame is neither repeated nor parsed. The port gate opens a cycle
+  // after this unit leaves reset, so the low valid of that first cycle must not end the hunt.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      port_closed <= 1'b1;
+      port_hunting <= 1'b1;
       beat_valid <= 1'b0;
       delay_valid <= 1'b0;
       bcast_out_valid <= 1'b0;
     end else begin
-      beat_valid <= bcast_in_valid;
+      port_closed <= 1'b0;
+      port_hunting <= port_hunting & (bcast_in_valid | port_closed);
+      beat_valid <= bcast_in_valid & !port_hunting;
       delay_valid <= beat_valid;
       bcast_out_valid <= delay_valid;
     end
@@ -80,8 +88,27 @@ module bcast_unit
     .q       (bcast_out_data)
   );
 
+  // PARSER CLOCK
+  // Parser registers change only around beats. The gate opens for a beat and the cycle behind it, which
+  // also covers a gap in a frame, then for the rest of the factor writes, an abort pulse and the count
+  // after a SLOT frame.
+  logic [6:0] slot_age;           // header cycles since the last SLOT header, held at 64
+  logic       write_wait;
+  logic       write_word0;
+  logic       parser_active;
+  logic       parser_clk;
+
+  assign parser_active = beat_valid | delay_valid | frame_abort | write_wait | write_word0 | !slot_age[6];
+
+  clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (parser_active | !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (parser_clk)
+  );
+
   // HEADER FIELDS
-  logic       hunting;            // beats are ignored until an idle cycle
+  logic       frame_hunting;      // after an abort, beats are ignored until an idle cycle
   logic       in_body;
   logic       parse;
   logic       header;
@@ -97,7 +124,7 @@ module bcast_unit
   logic       factor_start;
   logic       gap;
 
-  assign parse = beat_valid & !hunting;
+  assign parse = beat_valid & !frame_hunting;
   assign header = parse & !in_body;
   assign body = parse & in_body;
   assign gap = in_body & !beat_valid;
@@ -114,22 +141,20 @@ module bcast_unit
   assign header_abort = header && !is_slot && !is_rsmark && !(is_factor && !factor_range_bad);
   assign factor_start = header && is_factor && !factor_range_bad;
 
-  // An aborting header hides the beats behind it up to the next idle cycle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hunting <= 1'b1;
+      frame_hunting <= 1'b0;
     end else begin
-      hunting <= (hunting | header_abort) & bcast_in_valid;
+      frame_hunting <= (frame_hunting | header_abort) & bcast_in_valid;
     end
   end
 
   // LAST SLOT FRAME
   logic       slot_known;
   logic       slot_parity;
-  logic [6:0] slot_age;           // header cycles since the last SLOT header, held at 64
   logic       refuse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (!reset_n) begin
       slot_known <= 1'b0;
       slot_parity <= 1'b0;
@@ -146,7 +171,7 @@ module bcast_unit
   assign refuse = slot_known && (header_slot[0] == slot_parity || !slot_age[6]);
 
   // FRAME EVENTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (!reset_n) begin
       slot_seen <= 1'b0;
       rsmark_seen <= 1'b0;
@@ -160,13 +185,13 @@ module bcast_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (header && is_slot) begin
       slot_number <= header_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (header && is_rsmark) begin
       rsmark_slot <= header_slot;
     end
@@ -180,7 +205,7 @@ module bcast_unit
   logic [5:0] last_subband;
   logic       subband_complete;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (!reset_n) begin
       in_body <= 1'b0;
     end else if (factor_start) begin
@@ -192,7 +217,7 @@ module bcast_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (factor_start) begin
       refusing <= refuse;
       bank <= header_slot[0];
@@ -215,8 +240,6 @@ module bcast_unit
   // from the hold register, which keeps to one write every two cycles.
   logic [127:0] word0;
   logic         write_word1;
-  logic         write_wait;
-  logic         write_word0;
   logic         write_bank;
   logic [5:0]   write_subband;
 
@@ -232,7 +255,7 @@ module bcast_unit
     .q       (word0)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (!reset_n) begin
       write_word1 <= 1'b0;
       write_wait <= 1'b0;
@@ -244,7 +267,7 @@ module bcast_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk) begin
     if (subband_complete) begin
       write_bank <= bank;
       write_subband <= subband;

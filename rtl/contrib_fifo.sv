@@ -79,31 +79,45 @@ module contrib_fifo
   end
 
   // HEAD ELEMENT
-  // The head's due stamp is registered. It lags a change of head by one cycle, while the next
-  // element is due at least FOLD - 3 cycles after the previous one is sent.
-  logic [7:0] due_offset;
-  logic [7:0] head_due;
-  logic [3:0] head_layers;
-  logic       sending;
-  logic       start;
-  logic [3:0] remaining;
-  logic [3:0] select_mask;
-  logic [3:0] lowest;
-  logic [3:0] rest;
-  logic       beat_next;
-  logic       pop;
-  logic [1:0] layer_next;
+  // The head's stamp and layers are registered, so they lag a change of head by a cycle. This is
+  // harmless after a pop, because the next element falls due at least FOLD - 3 cycles after the
+  // previous one is sent, but a value read from an empty FIFO must not start anything. The start
+  // is decided a cycle early from the stamp one before the due one.
+  logic [7:0]   due_offset;
+  logic [7:0]   stamp_due_now;                // stamp of an element whose start is decided now
+  logic         head_ready;                   // head registers were read from a filled FIFO
+  logic [7:0]   head_stamp;
+  logic [3:0]   head_layers;
+  logic         start;
+  logic [3:0]   remaining;
+  logic [3:0]   select_mask;
+  logic [3:0]   lowest;
+  logic [3:0]   rest;
+  logic         beat_next;
+  logic         pop;
+  logic [1:0]   layer_next;
+  logic [191:0] head_lanes;
 
-  assign due_offset = DUE_BASE + {2'b00, position, 2'b00};
+  assign due_offset = DUE_BASE - 8'd1 + {2'b00, position, 2'b00};
+  assign stamp_due_now = port_stamp - due_offset;
 
   always_ff @(posedge unit_clk) begin
-    head_due <= tags[read_index].stamp + due_offset;
+    head_stamp <= tags[read_index].stamp;
     head_layers <= tags[read_index].layers;
   end
 
-  assign sending = remaining != 4'd0;
-  assign start = !sending && element_count != 4'd0 && port_stamp == head_due;
-  assign select_mask = sending ? remaining : (start ? head_layers : 4'd0);
+  always_ff @(posedge unit_clk) begin
+    if (!reset_n) begin
+      head_ready <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      head_ready <= element_count != 4'd0;
+      start <= head_ready && stamp_due_now == head_stamp;
+    end
+  end
+
+  // A start never meets the beats of the element before, so the two masks never overlap
+  assign select_mask = remaining | (start ? head_layers : 4'd0);
   assign lowest = select_mask & (~select_mask + 4'd1);
   assign rest = select_mask & ~lowest;
   assign beat_next = select_mask != 4'd0;
@@ -116,6 +130,10 @@ module contrib_fifo
       4'b0100: layer_next = 2'd2;
       default: layer_next = 2'd3;
     endcase
+  end
+
+  for (genvar layer = 0; layer < 4; layer++) begin : g_head_lane
+    assign head_lanes[48*layer +: 48] = lanes[read_index][layer];
   end
 
   // POINTERS
@@ -161,7 +179,7 @@ module contrib_fifo
     .reset_n (reset_n),
     .scan_en (scan_en),
     .load    (beat_next),
-    .d       (lanes[read_index][layer_next]),
+    .d       (head_lanes[48*layer_next +: 48]),
     .q       (beat_data)
   );
 

@@ -53,6 +53,10 @@ module cov_unit
     return multiplier % 2 == 0 ? position - multiplier * FOLD : multiplier * FOLD + FOLD - 1 - position;
   endfunction
 
+  function automatic logic slot_valid(int multiplier, int slot);
+    return position_of(multiplier, slot) < PRODUCTS;
+  endfunction
+
   function automatic int slots_of(int multiplier);
     int slots;
     slots = 0;
@@ -110,7 +114,9 @@ module cov_unit
     logic [FOLD-1:0] slots;
     slots = '0;
     for (int c = 0; c < slots_of(multiplier); c++) begin
-      if (own_pair(position_of(multiplier, c))) begin
+      if (!slot_valid(multiplier, c)) begin
+        slots[c] = 1'b0;
+      end else if (own_pair(position_of(multiplier, c))) begin
         slots[c] = c < slot_of(position_of(multiplier, c) ^ 1);
       end else begin
         slots[c] = (position_of(multiplier, c) ^ 1) / FOLD > multiplier;
@@ -124,7 +130,7 @@ module cov_unit
     logic [FOLD-1:0] slots;
     slots = '0;
     for (int c = 0; c < slots_of(multiplier); c++) begin
-      slots[c] = own_pair(position_of(multiplier, c)) || (position_of(multiplier, c) ^ 1) / FOLD > multiplier;
+      slots[c] = slot_valid(multiplier, c) && (own_pair(position_of(multiplier, c)) || (position_of(multiplier, c) ^ 1) / FOLD > multiplier);
     end
     return slots;
   endfunction
@@ -133,7 +139,7 @@ module cov_unit
     logic [FOLD-1:0] slots;
     slots = '0;
     for (int c = 0; c < slots_of(multiplier); c++) begin
-      slots[c] = !own_pair(position_of(multiplier, c)) && (position_of(multiplier, c) ^ 1) / FOLD > multiplier;
+      slots[c] = slot_valid(multiplier, c) && !own_pair(position_of(multiplier, c)) && (position_of(multiplier, c) ^ 1) / FOLD > multiplier;
     end
     return slots;
   endfunction
@@ -142,7 +148,7 @@ module cov_unit
     logic [FOLD-1:0] slots;
     slots = '0;
     for (int c = 0; c < slots_of(multiplier); c++) begin
-      slots[c] = subtract_of(position_of(multiplier, c));
+      slots[c] = slot_valid(multiplier, c) && subtract_of(position_of(multiplier, c));
     end
     return slots;
   endfunction
@@ -312,12 +318,19 @@ module cov_unit
     logic [SLOTS-1:0][CHAIN_W-1:0] one_choice;
     logic [SLOTS-1:0][CHAIN_W-1:0] two_choice;
 
+    // Odd lanes run backwards, so their unused slots come first.
     for (genvar c = 0; c < SLOTS; c++) begin : g_slot
       localparam int POSITION = position_of(m, c);
 
-      assign one_choice[c] = {CHAIN_W{select[c]}} & sums[CHAIN_W*operand_one(POSITION) +: CHAIN_W];
-      assign two_choice[c] = {CHAIN_W{select[c]}} & sums[CHAIN_W*operand_two(POSITION) +: CHAIN_W];
-      assign slot_needed[c] = layers_array[row_one(POSITION)] && layers_array[row_two(POSITION)];
+      if (slot_valid(m, c)) begin : g_used
+        assign one_choice[c] = {CHAIN_W{select[c]}} & sums[CHAIN_W*operand_one(POSITION) +: CHAIN_W];
+        assign two_choice[c] = {CHAIN_W{select[c]}} & sums[CHAIN_W*operand_two(POSITION) +: CHAIN_W];
+        assign slot_needed[c] = layers_array[row_one(POSITION)] && layers_array[row_two(POSITION)];
+      end else begin : g_unused
+        assign one_choice[c] = '0;
+        assign two_choice[c] = '0;
+        assign slot_needed[c] = 1'b0;
+      end
     end
 
     always_comb begin

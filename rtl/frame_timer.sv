@@ -23,13 +23,19 @@ module frame_timer
 
   assign position_delay = {position, 1'b0} + {2'b00, position};
 
+  // Due is registered, true in the cycle that the count reaches zero and after it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       armed <= 1'b0;
+      due <= 1'b0;
     end else if (seen) begin
       armed <= 1'b1;
+      due <= 1'b0;
     end else if (taken) begin
       armed <= 1'b0;
+      due <= 1'b0;
+    end else begin
+      due <= armed && countdown <= 6'd1;
     end
   end
 
@@ -41,7 +47,5 @@ module frame_timer
       countdown <= countdown - 6'd1;
     end
   end
-
-  assign due = armed && countdown == 6'd0;
 
 endmodule

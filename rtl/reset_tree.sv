@@ -20,19 +20,24 @@ module reset_tree #(
   );
 
   // TREE
-  // Each unit group gets its own copy of the second stage, and the keep attribute stops synthesis
-  // from merging the copies back into one net that spans the die.
-  logic                                  reset_stage1;
-  (* keep *) logic [GROUPS-1:0]          reset_stage2;
-  (* keep *) logic                       port_stage2;
+  // Each unit group gets its own copy of the second stage. The keep attribute stops synthesis from
+  // merging the copies back into one net that spans the die.
+  logic reset_stage1;
+  logic port_stage2;
 
   always_ff @(posedge clk) begin
     reset_stage1 <= reset_sync_n;
-    reset_stage2 <= {GROUPS{reset_stage1}};
-    port_stage2 <= reset_stage1;
   end
 
-  assign reset_n = reset_stage2;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    (* keep *) always_ff @(posedge clk) begin
+      reset_n[group] <= reset_stage1;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    port_stage2 <= reset_stage1;
+  end
 
   // PORT GATE
   // The synchronizer output closes the ports at the first edge of a reset, long before the tree

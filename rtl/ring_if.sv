@@ -47,17 +47,22 @@ module ring_if (
   localparam logic [7:0] COMMAND_READ = 8'd2;
 
   // INPUT STAGE
+  logic       port_closed;        // first cycle out of reset
   logic       hunting;            // no idle cycle seen since reset
   logic       byte_valid;
   logic [7:0] byte_data;
   logic [2:0] position;           // byte number in the packet, 7 for any later byte
 
+  // The port gate opens a cycle after this unit leaves reset, so the low valid of that first cycle
+  // says nothing about the ring and must not end the hunt.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      port_closed <= 1'b1;
       hunting <= 1'b1;
       byte_valid <= 1'b0;
     end else begin
-      hunting <= hunting & ring_in_valid;
+      port_closed <= 1'b0;
+      hunting <= hunting & (ring_in_valid | port_closed);
       byte_valid <= ring_in_valid & !hunting;
     end
   end

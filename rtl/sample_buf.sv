@@ -122,30 +122,34 @@ module sample_buf
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
   logic        aligned;
+  logic [3:0]  at_start;                      // read pointer at an entry's first sample
   logic [1:0]  head_next;
   logic        head_done;
   logic [1:0]  live_index;
-  logic [2:0]  live_count;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_at_start
+    assign at_start[entry] = read_pointer == descriptors[entry].start;
+  end
 
   assign head_next = head_index + 2'd1;
 
   always_comb begin
     if (descriptor_count >= 3'd2) begin
-      head_done = read_pointer == descriptors[head_next].start;
+      head_done = at_start[head_next];
     end else begin
       head_done = descriptor_count == 3'd1 && !tail_open && read_pointer == write_pointer;
     end
   end
 
   assign live_index = head_index + {1'b0, head_done};
-  assign live_count = descriptor_count - {2'b00, head_done};
 
   // RECONSTRUCTION MARK
   logic       rec_in;
   logic       mark_due;
   logic [7:0] mark_slot;
   logic       mark_here;
-  logic [3:0] mark_hits;
+  logic [3:0] slot_match;                     // by entry
+  logic [3:0] mark_hits;                      // by place behind the head
   logic       mark_found;
   logic [1:0] mark_offset;
 
@@ -163,9 +167,16 @@ module sample_buf
     .slot      (mark_slot)
   );
 
-  for (genvar offset = 0; offset < 4; offset++) begin : g_mark
-    assign mark_hits[offset] = live_count > 3'(offset) &&
-                               descriptors[live_index + 2'(offset)].slot == mark_slot;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_slot_match
+    assign slot_match[entry] = descriptors[entry].slot == mark_slot;
+  end
+
+  for (genvar place = 0; place < 4; place++) begin : g_mark
+    if (place == 0) begin : g_head
+      assign mark_hits[place] = descriptor_count != 3'd0 && !head_done && slot_match[head_index];
+    end else begin : g_behind
+      assign mark_hits[place] = descriptor_count > 3'(place) && slot_match[head_index + 2'(place)];
+    end
   end
 
   assign mark_found = mark_hits != 4'd0;
@@ -180,24 +191,23 @@ module sample_buf
   end
 
   // PAIRING
-  logic        moved;                         // the mark skips older descriptors
-  logic [1:0]  pair_offset;
-  logic [1:0]  pair_index;
-  logic [8:0]  pair_pointer;
-  logic        has_sample;
-  logic        aligned_now;
-  descriptor_t pair_descriptor;
+  logic       moved;                          // the mark skips older descriptors
+  logic [1:0] mark_index;
+  logic [1:0] pair_index;
+  logic [1:0] dropped;                        // descriptors leaving the front
+  logic [8:0] pair_pointer;
+  logic       aligned_now;
 
-  assign moved = mark_here && mark_found && mark_offset != 2'd0;
-  assign pair_offset = moved ? mark_offset : 2'd0;
-  assign pair_index = live_index + pair_offset;
-  assign pair_descriptor = descriptors[pair_index];
-  assign pair_pointer = moved ? pair_descriptor.start : read_pointer;
+  assign mark_index = head_index + mark_offset;
+  assign moved = mark_here && mark_found && mark_offset != {1'b0, head_done};
+  assign pair_index = moved ? mark_index : live_index;
+  assign dropped = moved ? mark_offset : {1'b0, head_done};
+  assign pair_pointer = moved ? descriptors[mark_index].start : read_pointer;
 
-  // Every descriptor behind the live head still holds all its samples, so a move finds one
-  assign has_sample = moved || read_pointer != write_pointer;
+  // A descriptor behind the head holds at least one sample, so the pointers differ whenever
+  // the mark finds one
   assign aligned_now = mark_here ? mark_found : aligned;
-  assign rec_paired = rec_in && aligned_now && has_sample;
+  assign rec_paired = rec_in && aligned_now && read_pointer != write_pointer;
   assign discard = rec_in && !rec_paired;
 
   // STORING
@@ -214,7 +224,7 @@ module sample_buf
   assign symbol_open = tail_open && !element_first;
   assign refused_now = symbol_refused && !element_first;
   assign smp_full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
-  assign queue_full = live_count == 3'd4;
+  assign queue_full = descriptor_count == 3'd4 && !head_done;
 
   assign new_descriptor = store_request && !symbol_open && !refused_now;
   assign create = new_descriptor && !queue_full && !smp_full;
@@ -235,7 +245,7 @@ module sample_buf
       symbol_refused <= 1'b0;
     end else begin
       head_index <= pair_index;
-      descriptor_count <= live_count - {1'b0, pair_offset} + {2'b00, create};
+      descriptor_count <= descriptor_count - {1'b0, dropped} + {2'b00, create};
       write_pointer <= write_pointer + {8'd0, stored};
       if (rec_in) begin
         read_pointer <= pair_pointer + {8'd0, rec_paired};
@@ -274,19 +284,41 @@ module sample_buf
   end
 
   // RECONSTRUCTION TAG
+  // The tag is built in the cycle after pairing from registered pairing results, which keeps the
+  // descriptor search off the counter's path. The counter consumes each result at the next
+  // clocked cycle, in the same order as the pairings.
+  logic         pair_taken;
+  logic         pair_restart;
+  logic [1:0]   pair_entry;
+  logic [7:0]   pair_stamp;
   element_tag_t rs_tag;
   logic [5:0]   rs_subband;
   logic         rs_subband_first;
   logic         rs_subband_last;
 
+  always_ff @(posedge unit_clk) begin
+    if (!reset_n) begin
+      pair_taken <= 1'b0;
+      pair_restart <= 1'b0;
+    end else begin
+      pair_taken <= rec_paired;
+      pair_restart <= head_done || moved;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    pair_entry <= pair_index;
+    pair_stamp <= port_stamp;
+  end
+
   // verilator lint_off PINCONNECTEMPTY
   element_position u_rec_position (
     .clk           (unit_clk),
     .reset_n       (reset_n),
-    .restart       (head_done || moved),
-    .advance       (rec_paired),
-    .prbs_last     (pair_descriptor.prbs_last),
-    .sb_size_last  (pair_descriptor.sb_size_last),
+    .restart       (pair_restart),
+    .advance       (pair_taken),
+    .prbs_last     (descriptors[pair_entry].prbs_last),
+    .sb_size_last  (descriptors[pair_entry].sb_size_last),
     .subband       (rs_subband),
     .subband_first (rs_subband_first),
     .subband_last  (rs_subband_last),
@@ -295,23 +327,23 @@ module sample_buf
   // verilator lint_on PINCONNECTEMPTY
 
   assign rs_tag.rs = 1'b1;
-  assign rs_tag.slot = pair_descriptor.slot;
+  assign rs_tag.slot = descriptors[pair_entry].slot;
   assign rs_tag.subband = rs_subband;
   assign rs_tag.sb_first = rs_subband_first;
   assign rs_tag.sb_last = rs_subband_last;
-  assign rs_tag.layers = pair_descriptor.layers;
-  assign rs_tag.cov_first = pair_descriptor.cov_first;
-  assign rs_tag.cov_final = pair_descriptor.cov_final;
-  assign rs_tag.sb_count = pair_descriptor.sb_count;
-  assign rs_tag.stamp = port_stamp;
+  assign rs_tag.layers = descriptors[pair_entry].layers;
+  assign rs_tag.cov_first = descriptors[pair_entry].cov_first;
+  assign rs_tag.cov_final = descriptors[pair_entry].cov_final;
+  assign rs_tag.sb_count = descriptors[pair_entry].sb_count;
+  assign rs_tag.stamp = pair_stamp;
 
   // PROCESSING STAGE
   // The hold and tag registers keep their element for FOLD cycles, which covers the SMP read and
-  // the residual, so the tag is presented with the element straight from here.
+  // the residual, so the tag is presented with the element straight from here. A data element's
+  // tag loads at t + 2 and a reconstruction's at t + 3.
   logic         element_taken;
   logic         process_read;
   logic [127:0] hold_data;
-  logic [7:0]   read_address;
 
   assign element_taken = data_process || rec_process;
 
@@ -338,16 +370,24 @@ module sample_buf
   );
 
   gated_register #(
-    .WIDTH      (TAG_W + 8),
+    .WIDTH      (TAG_W),
     .RESETTABLE (1'b0)
   ) u_process_tag (
     .clk     (unit_clk),
     .reset_n (reset_n),
     .scan_en (scan_en),
-    .load    (element_taken),
-    .d       ({data_process ? element_tag : rs_tag, pair_pointer[7:0]}),
-    .q       ({elem_tag, read_address})
+    .load    (data_process || process_read),
+    .d       (process_read ? rs_tag : element_tag),
+    .q       (elem_tag)
   );
+
+  logic [7:0] read_address;
+
+  always_ff @(posedge unit_clk) begin
+    if (rec_process) begin
+      read_address <= pair_pointer[7:0];
+    end
+  end
 
   // WRITE BUFFER
   // A write waits one cycle when a read holds the SMP port. Reads are at least FOLD cycles apart

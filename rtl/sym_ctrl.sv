@@ -165,6 +165,7 @@ module sym_ctrl
   logic       slot_due;
   logic [7:0] start_slot;
   logic       element_start;
+  logic       pending_match;
   logic       take_pending;
 
   frame_timer u_slot_timer (
@@ -179,7 +180,16 @@ module sym_ctrl
   );
 
   assign element_start = ant_beat && slot_due;
-  assign take_pending = element_start && pending_valid && pending_slot == start_slot;
+  assign take_pending = element_start && pending_match;
+
+  // The match trails a new pending set by a cycle, which APPLY's lead of a slot covers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_match <= 1'b0;
+    end else begin
+      pending_match <= pending_valid && pending_slot == start_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -195,7 +205,9 @@ module sym_ctrl
   logic [7:0]    active_slot;
   frame_config_t active_config;
   logic [6:0]    active_sb_count;
-  frame_config_t config_now;
+  logic          enable_now;                  // fields of the set that judges the element in hand
+  logic [3:0]    layers_now;
+  logic [13:0]   rs_mask_now;
   logic [6:0]    sb_count_now;
 
   gated_register #(
@@ -209,7 +221,9 @@ module sym_ctrl
     .q       ({active_slot, active_config, active_sb_count})
   );
 
-  assign config_now = take_pending ? pending_config : active_config;
+  assign enable_now = take_pending ? pending_config.enable : active_config.enable;
+  assign layers_now = take_pending ? pending_config.layers : active_config.layers;
+  assign rs_mask_now = take_pending ? pending_config.rs_mask : active_config.rs_mask;
   assign sb_count_now = take_pending ? quotient[6:0] : active_sb_count;
 
   // SLOT PROGRESS
@@ -226,17 +240,19 @@ module sym_ctrl
   logic       subband_last;
   logic       symbol_last;
 
-  assign element_valid = element_start ? config_now.enable : ant_beat && running && in_slot;
-  assign start_flags = symbol_flags(config_now.rs_mask, 4'd0);
+  assign element_valid = element_start ? enable_now : ant_beat && running && in_slot;
+  assign start_flags = symbol_flags(rs_mask_now, 4'd0);
   assign flags_now = element_start ? start_flags : symbol_state;
 
+  // The count limits matter only at the end of a PRB, never at a slot's first element, so the
+  // counter reads the active set even in the cycle that replaces it
   element_position u_ant_position (
     .clk           (clk),
     .reset_n       (reset_n),
     .restart       (element_start),
     .advance       (element_valid),
-    .prbs_last     (config_now.prbs_last),
-    .sb_size_last  (config_now.sb_size_last),
+    .prbs_last     (active_config.prbs_last),
+    .sb_size_last  (active_config.sb_size_last),
     .subband       (subband),
     .subband_first (subband_first),
     .subband_last  (subband_last),
@@ -245,7 +261,7 @@ module sym_ctrl
 
   assign element_first = element_valid && subband_first && subband == 6'd0;
   assign element_last = element_valid && symbol_last;
-  assign slot_last = element_last && symbol_index == config_now.symbols_last;
+  assign slot_last = element_last && symbol_index == active_config.symbols_last;
   assign next_symbol = element_start ? 4'd0 : symbol_index + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -253,7 +269,7 @@ module sym_ctrl
       running <= 1'b0;
       in_slot <= 1'b0;
     end else if (element_start) begin
-      running <= config_now.enable;
+      running <= enable_now;
       in_slot <= 1'b1;
     end else if (slot_last) begin
       in_slot <= 1'b0;
@@ -268,7 +284,7 @@ module sym_ctrl
     end else if (element_start || element_last) begin
       current_slot <= element_start ? start_slot : current_slot;
       symbol_index <= next_symbol;
-      symbol_state <= symbol_flags(config_now.rs_mask, next_symbol);
+      symbol_state <= element_start ? start_flags : symbol_flags(active_config.rs_mask, next_symbol);
     end
   end
 
@@ -328,14 +344,14 @@ module sym_ctrl
   assign element_tag.subband = subband;
   assign element_tag.sb_first = subband_first;
   assign element_tag.sb_last = subband_last;
-  assign element_tag.layers = config_now.layers;
+  assign element_tag.layers = layers_now;
   assign element_tag.cov_first = flags_now[1];
   assign element_tag.cov_final = flags_now[0];
   assign element_tag.sb_count = sb_count_now;
   assign element_tag.stamp = port_stamp;
 
-  assign element_prbs_last = config_now.prbs_last;
-  assign element_sb_size_last = config_now.sb_size_last;
+  assign element_prbs_last = take_pending ? pending_config.prbs_last : active_config.prbs_last;
+  assign element_sb_size_last = take_pending ? pending_config.sb_size_last : active_config.sb_size_last;
 
   // PROJECTION WRITES
   logic prj_refused;
@@ -345,6 +361,7 @@ module sym_ctrl
 
   // FLAGS AND COUNTERS
   logic [8:0]  flag_events;
+  logic [8:0]  flag_events_q;
   logic [8:0]  flags;
   logic [1:0]  drop_increment;
   logic [15:0] count_drop;
@@ -357,11 +374,20 @@ module sym_ctrl
   assign flag_events = {overflow, discard, cov_overrun, prj_refused, factor_refused, frame_abort,
                         chain_stray, chain_miss, drop_increment != 2'd0};
 
+  // Events are registered first, as the counters do, since several come from across the die
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flag_events_q <= 9'd0;
+    end else begin
+      flag_events_q <= flag_events;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n || clear_valid) begin
       flags <= 9'd0;
     end else begin
-      flags <= flags | flag_events;
+      flags <= flags | flag_events_q;
     end
   end
 

@@ -113,6 +113,9 @@ module irc_node_tb;
   int    figure_first_cycle = -1;
   int    figure_last_cycle = -1;
   int    figure_elements = -1;
+  int    case_fold = -1;
+  int    activity_first_cycle = -1;
+  int    activity_last_cycle = -1;
 
   // RESULTS
   int mismatches = 0;
@@ -170,11 +173,14 @@ module irc_node_tb;
         continue;
       end
       case (key)
-        "cycles":             core_cycles = value;
-        "ring_cycles":        ring_cycles = value;
-        "figure_first_cycle": figure_first_cycle = value;
-        "figure_last_cycle":  figure_last_cycle = value;
-        "figure_elements":    figure_elements = value;
+        "cycles":               core_cycles = value;
+        "ring_cycles":          ring_cycles = value;
+        "fold":                 case_fold = value;
+        "figure_first_cycle":   figure_first_cycle = value;
+        "figure_last_cycle":    figure_last_cycle = value;
+        "figure_elements":      figure_elements = value;
+        "activity_first_cycle": activity_first_cycle = value;
+        "activity_last_cycle":  activity_last_cycle = value;
         default: ;
       endcase
     end
@@ -183,6 +189,8 @@ module irc_node_tb;
       case_error("params.txt", 0, "has no 'cycles'");
     if (ring_cycles < 0)
       case_error("params.txt", 0, "has no 'ring_cycles'");
+    if (case_fold >= 0 && case_fold != FOLD)
+      case_error("params.txt", 0, $sformatf("was generated for FOLD %0d, the package has %0d", case_fold, FOLD));
   endfunction
 
   function automatic void read_core_inputs();
@@ -547,7 +555,7 @@ module irc_node_tb;
   // WATCHDOG
   task automatic run_watchdog();
     #(period * (1 + (core_cycles > 20 * ring_cycles ? core_cycles : 20 * ring_cycles) + WATCHDOG_MARGIN));
-    give_up($sformatf("WATCHDOG time-out at %0t ns, core side done %0d, ring side done %0d", $realtime, core_done, ring_done));
+    give_up($sformatf("WATCHDOG time-out at %.1f ns, core side done %0d, ring side done %0d", $realtime, core_done, ring_done));
   endtask
 
   // MAIN
@@ -589,6 +597,12 @@ module irc_node_tb;
     end
     $display("Run %s: %0d core cycles, %0d ring cycles, period %.3f ns, FOLD %0d",
              test_name, core_cycles, ring_cycles, period, FOLD);
+
+    // Power window in simulation time, for the activity of the power runs
+    if (activity_first_cycle >= 0 && activity_last_cycle > activity_first_cycle) begin
+      $display("FIGURE power_window_start_ns %.3f", period * (activity_first_cycle + 1));
+      $display("FIGURE power_window_end_ns %.3f", period * (activity_last_cycle + 2));
+    end
 
     // The resets fall here, so that the synchronizers see an edge before clk starts.
     #(period / 4);
