@@ -9,7 +9,7 @@
     "rtl/sram_64x256.sv",
     "rtl/gated_register.sv",
     "rtl/event_counter.sv",
-    "rtl/split_multiplier.sv",
+    "rtl/booth_multiplier.sv",
     "rtl/element_position.sv",
     "rtl/frame_timer.sv",
     "rtl/reset_tree.sv",
@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=head",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -124,7 +124,9 @@ A slot has ``symbols`` symbols (1 to 14). A symbol has ``12 * prbs`` elements
 sb_size))`` (sb_size 1 to 15 PRBs). The subband count ``ceil(prbs / sb_size)``
 must not exceed 64. Symbol *y* is an RS symbol when bit *y* of ``rs_mask`` is set.
 The slot's first and last RS symbols are the lowest and highest set bits of
-``rs_mask`` below ``symbols``.
+``rs_mask`` below ``symbols``. A slot with RS symbols must have at least one
+active layer in the tail, since the covariance readout is timed from the last
+active layer's beat.
 
 Slot start
 ~~~~~~~~~~
@@ -157,8 +159,10 @@ Rate rules
 
 - An element on ``ant_*`` less than ``FOLD`` cycles after the previous accepted
   ``ant_*`` element is dropped: not stored or processed, counted in DROP, and it
-  still advances the element counter. The same holds on ``rec_*``, where a
-  dropped element still takes its stored sample.
+  still advances the element counter. An element dropped by the processing
+  window below does not count as accepted here.
+- On ``rec_*`` only the processing window applies. A dropped reconstruction
+  still takes its stored sample.
 - A processed element (a data element on ``ant_*``, or a reconstruction element
   paired with a stored sample) less than ``FOLD`` cycles after the previous
   accepted processed element is dropped and counted in DROP. When a data
@@ -173,8 +177,10 @@ Reference-signal storage and reconstruction
 SMP is a circular buffer of 256 samples. At the first stored element of each RS
 symbol the node makes a descriptor (slot, configuration fields, first and last RS
 symbol flags, SMP start address) in a four-entry FIFO. A symbol whose descriptor
-finds the FIFO full is not stored; a sample that finds SMP full is not stored.
-Both set flag OVERFLOW.
+finds the FIFO full, or whose first element finds SMP full, is not stored at
+all; a later sample that finds SMP full is not stored. Both set flag OVERFLOW. A
+pairing or a descriptor's departure frees its room from the next cycle on. A
+symbol cut short by the start of a new slot counts as complete at that start.
 
 Each element on ``rec_*`` is paired with the oldest stored sample that has not
 yet been paired, and takes its tag from that sample's descriptor (element index,
@@ -188,7 +194,8 @@ The root marks the start of each slot's reconstruction with an RSMARK frame. If
 the node sees the header of RSMARK(s) in cycle *h*, the first element on
 ``rec_*`` in cycle ``h + 64 - 3k`` or later is the slot's first reconstruction.
 At that element the node drops every descriptor, and its samples, older than
-slot *s* and pairs the element with the first sample of slot *s*. If there is no
+slot *s* and pairs the element with the oldest sample of slot *s* not yet
+paired. If there is no
 descriptor of slot *s*, the element is discarded and the node stays unaligned.
 
 A reconstruction element is discarded and counted in DISCARD when the node is

@@ -39,6 +39,7 @@ class RunBuilder:
         self.params = {}
         self.loud_share = 0.04
         self.rsmark_cycles = []
+        self.last_rec = None
 
     # DATA
 
@@ -153,6 +154,20 @@ class RunBuilder:
                     end = self.write(model.REG_PRJ_DATA0 + index, (word >> (32 * index)) & 0xFFFFFFFF)
         return end
 
+    def load_prj_layer(self, subbands, layer):
+        # The low 64 bits are shared, so each word costs only PRJ_ADDR, PRJ_DATA2 and PRJ_DATA3
+        shared = self.junk(64)
+        self.write(model.REG_PRJ_DATA0, shared & 0xFFFFFFFF)
+        self.write(model.REG_PRJ_DATA0 + 1, shared >> 32)
+        end = None
+        for subband in subbands:
+            word = shared | (self.junk(32) << 64)
+            self.matrix(self.position, subband)[layer] = model.unpack_prj_word(word)
+            self.write(model.REG_PRJ_ADDR, 4 * subband + layer)
+            self.write(model.REG_PRJ_DATA0 + 2, word >> 64)
+            end = self.write(model.REG_PRJ_DATA3, 0)
+        return end
+
     # BROADCAST
 
     def bcast_place(self, beats, low, high, latest=False, gap=1):
@@ -197,13 +212,13 @@ class RunBuilder:
 
     # ELEMENTS
 
-    def _emit_ant(self, cycle, slot, rs, lag, subband):
+    def _emit_ant(self, cycle, slot, rs, lag, subband, paired=True):
         loud = self.rng.random() < self.loud_share
         sign = self.rng.choice((-1, 1))
         samples = [self.sample(loud, node, subband, sign) for node in range(self.position + 1)]
         self.stimulus.ant[cycle] = [model.pack_element(s) for s in samples]
         self.slot_info[slot]['ant'].append(cycle)
-        if rs:
+        if rs and paired:
             reconstructions = [model.pack_element(self.reconstruction(s, loud)) for s in samples]
             self.queue.append((cycle + max(1, lag * FOLD), slot, reconstructions))
 
@@ -211,9 +226,27 @@ class RunBuilder:
         _, slot, reconstructions = self.queue.popleft()
         self.stimulus.rec[cycle] = reconstructions
         self.slot_info[slot]['rec'].append(cycle)
+        self.last_rec = cycle
 
-    def schedule_slot(self, start, slot, configuration, lag, symbol_starts=None, spacing=None, rs_spacing=1):
+    def _rec_ready(self, window, cycle):
+        if not self.queue or self.queue[0][0] > window:
+            return False
+        return self.last_rec is None or cycle - self.last_rec >= FOLD
+
+    def stray_rec(self, cycle):
+        self.stimulus.rec[cycle] = [self.junk(128) for _ in range(self.position + 1)]
+        self.last_rec = cycle
+
+    def stray_ant(self, cycle):
+        self.stimulus.ant[cycle] = [self.junk(128) for _ in range(self.position + 1)]
+
+    def schedule_slot(self, start, slot, configuration, lag, symbol_starts=None, spacing=None, rs_spacing=1,
+                      rs_step=None, unpaired=None, rec_offset=0, stop=None):
+        # rs_step(symbol, element) gives the cycles to the next RS element, unpaired(symbol, element)
+        # marks RS elements that get no reconstruction, and stop cuts the slot short at that cycle.
         settings = model.decode_configuration(*configuration)
+        if rec_offset and settings['rs_mask'] != (1 << settings['symbols']) - 1:
+            raise RuntimeError('%s: a reconstruction offset needs a slot of RS symbols only' % self.name)
         window = max(start, self.window)
         previous = [info['ant'][-1] for info in self.slot_info.values() if info['ant']]
         if previous and max(previous) >= start:
@@ -226,20 +259,24 @@ class RunBuilder:
             rs = (settings['rs_mask'] >> symbol) & 1
             if symbol_starts is not None:
                 while window + FOLD <= symbol_starts[symbol]:
-                    if self.queue and self.queue[0][0] <= window:
+                    if self._rec_ready(window, window):
                         self._emit_rec(window)
                     window += FOLD
                 window = max(window, symbol_starts[symbol])
             info['symbols'].append(window)
             element = 0
             while element < settings['elements']:
+                if stop is not None and window >= stop:
+                    self.window = window
+                    return info
                 subband = model.element_position(settings, element)[0]
-                ready = bool(self.queue) and self.queue[0][0] <= window
+                ready = self._rec_ready(window, window + (rec_offset if rs else 0))
                 if rs:
-                    self._emit_ant(window, slot, True, lag, subband)
+                    self._emit_ant(window, slot, True, lag, subband,
+                                   paired=unpaired is None or not unpaired(symbol, element))
                     if ready:
-                        self._emit_rec(window)
-                    window += FOLD * rs_spacing
+                        self._emit_rec(window + rec_offset)
+                    window += rs_step(symbol, element) if rs_step else FOLD * rs_spacing
                     element += 1
                 elif ready and turn:
                     self._emit_rec(window)
@@ -254,11 +291,11 @@ class RunBuilder:
         self.window = window
         return info
 
-    def drain(self, until):
+    def drain(self, until, rec_offset=0):
         window = self.window
         while self.queue and window < until:
             if self.queue[0][0] <= window:
-                self._emit_rec(window)
+                self._emit_rec(window + rec_offset)
                 window += FOLD
             else:
                 window = self.queue[0][0]
@@ -567,28 +604,27 @@ def run_apply():
     first_set = (model.encode_frame(4, 2, 4, 0xF, 1), 0b1010)
     second_set = (model.encode_frame(4, 2, 3, 0x3, 1), 0b001)
     third_set = (model.encode_frame(2, 1, 3, 0x3, 1), 0b001)
-    _, prj_done = builder.setup(first_set, 1, [0, 1])
+    masked = (model.encode_frame(2, 1, 3, 0x0, 1), 0b010)
+    cut = (model.encode_frame(2, 1, 2, 0x3, 1), 0b11)
+    slots = [0x3E + index for index in range(8)]
+    _, prj_done = builder.setup(first_set, slots[0], [0, 1])
     first = prj_done + 400
-    builder.factor_frame(1, [0, 1], prj_done - 300, first - model.SLOT_LEAD - 40)
+    builder.factor_frame(slots[0], [0, 1], prj_done - 300, first - model.SLOT_LEAD - 40)
 
-    builder.schedule_slot(first, 1, first_set, 30)
+    builder.schedule_slot(first, slots[0], first_set, 30)
     second = builder.window
-    builder.schedule_slot(second, 2, second_set, 30)
+    builder.schedule_slot(second, slots[1], second_set, 30)
     third = builder.window
-    builder.schedule_slot(third, 3, third_set, 10)
+    builder.schedule_slot(third, slots[2], third_set, 10)
     fourth = builder.window
-    builder.schedule_slot(fourth, 4, third_set, 10)
-    builder.drain(builder.window + 2000)
-    for slot in (1, 2, 3, 4):
-        builder.slot_frame(slot, builder.slot_info[slot]['start'])
-    builder.rsmarks()
-    builder.factor_frames([1, 2, 3, 4], [0, 1])
+    builder.schedule_slot(fourth, slots[3], third_set, 10)
 
     latest = (second - model.SLOT_LEAD - 340) // RING_PERIOD - 2
     builder.write(model.REG_FRAME, second_set[0])
     builder.write(model.REG_RS_MASK, second_set[1])
-    end = builder.write(model.REG_APPLY, 2, at=latest - 6)
-    builder.stimulus.upstream.append((builder.effect(end), list(range(position)), second_set[0], second_set[1], 2))
+    end = builder.write(model.REG_APPLY, slots[1], at=latest - 6)
+    builder.stimulus.upstream.append((builder.effect(end), list(range(position)), second_set[0], second_set[1],
+                                      slots[1]))
     builder.write(model.REG_FRAME, model.encode_frame(1, 1, 1, 0x1, 0))
     builder.ring_reset(end + 11)
     builder.read(model.REG_FRAME)
@@ -597,8 +633,30 @@ def run_apply():
     builder.write(model.REG_PLACEMENT, position)
     builder.write(model.REG_FRAME, third_set[0])
     builder.write(model.REG_RS_MASK, third_set[1])
-    end = builder.write(model.REG_APPLY, 3, at=latest - 6)
-    builder.stimulus.upstream.append((builder.effect(end), list(range(position)), third_set[0], third_set[1], 3))
+    end = builder.write(model.REG_APPLY, slots[2], at=latest - 6)
+    builder.stimulus.upstream.append((builder.effect(end), list(range(position)), third_set[0], third_set[1],
+                                      slots[2]))
+
+    # no active layer
+    reapply(builder, masked, slots[4], builder.window + 700)
+    builder.schedule_slot(builder.window + 1600, slots[4], masked, 10)
+    reapply(builder, third_set, slots[5], builder.window + 700)
+    builder.schedule_slot(builder.window + 1600, slots[5], third_set, 10)
+    for index in range(8):
+        builder.stray_ant(builder.window + index * FOLD)
+    builder.window += 8 * FOLD
+
+    # slot cut inside an RS symbol
+    reapply(builder, cut, slots[6], builder.window + 700)
+    seventh = builder.window + 1600
+    builder.schedule_slot(seventh, slots[6], cut, 3, stop=seventh + 34 * FOLD)
+    builder.schedule_slot(builder.window, slots[7], cut, 3)
+    builder.drain(builder.window + 2000)
+
+    for slot in slots:
+        builder.slot_frame(slot, builder.slot_info[slot]['start'])
+    builder.rsmarks()
+    builder.factor_frames(slots[:6], [0, 1])
     finish(builder, builder.window + 300)
     return builder
 
@@ -798,6 +856,102 @@ def run_errors():
 
 
 
+# STRESS
+
+def reapply(builder, configuration, slot, effect):
+    builder.write(model.REG_FRAME, configuration[0])
+    builder.write(model.REG_RS_MASK, configuration[1])
+    end = builder.write(model.REG_APPLY, slot, at=(effect - model.CROSSING_DELAY) // RING_PERIOD - 7)
+    builder.stimulus.upstream.append((builder.effect(end), list(range(builder.position)), configuration[0],
+                                      configuration[1], slot))
+    return builder.effect(end)
+
+
+def run_stress():
+    builder = RunBuilder('stress', TAIL, 111, 0)
+    stimulus = builder.stimulus
+    half = FOLD // 2
+    wide = (model.encode_frame(33, 1, 2, 0x1, 1), 0b01)
+    full = (model.encode_frame(33, 1, 2, 0x1, 1), 0b11)
+    queue = (model.encode_frame(1, 1, 8, 0x1, 1), 0b10011111)
+    small = (model.encode_frame(2, 1, 3, 0x1, 1), 0b010)
+    subbands = list(range(33))
+
+    builder.write(model.REG_PLACEMENT, TAIL | 0x10)
+    builder.apply(wide, 0xFD)
+    prj_end = builder.load_prj_layer(subbands, 0)
+    for node in range(TAIL):
+        stimulus.preload[node] = {4 * subband: model.pack_prj_word(builder.matrix(node, subband)[0])
+                                  for subband in subbands}
+    first = builder.effect(prj_end) + 400
+    builder.factor_frame(0xFD, subbands, first - 2000, first - model.SLOT_LEAD - 40)
+
+    # wide slot and discards
+    info = builder.schedule_slot(first, 0xFD, wide, 30)
+    paired = info['rec'][-1]
+    for window in [w for w, symbol, element in info['data'] if w > paired + 2 * FOLD][:300]:
+        builder.stray_rec(window + half)
+    builder.cov_ready_pattern(first, builder.window)
+
+    # SMP full
+    second = builder.window + 200
+    reapply(builder, full, 0xFE, first + 1500)
+    builder.schedule_slot(second, 0xFE, full, model.SMP_DEPTH + 2, rec_offset=half)
+    builder.drain(builder.window + 4000, rec_offset=half)
+
+    # descriptor FIFO full and drops
+    third = builder.window + 600
+    reapply(builder, queue, 0xFF, second + 800)
+    dropped = {(1, 3), (1, 7)}
+
+    def rs_step(symbol, element):
+        if (symbol, element + 1) in dropped:
+            return half
+        if (symbol, element) in dropped:
+            return FOLD - half
+        return FOLD
+
+    def unpaired(symbol, element):
+        return symbol == 4 or (symbol, element) in dropped
+
+    data_steps = iter([half - FOLD, 0, half - FOLD, 0, half - FOLD])
+    builder.schedule_slot(third, 0xFF, queue, 40, spacing=lambda: next(data_steps, 0), rs_step=rs_step,
+                          unpaired=unpaired)
+    builder.drain(builder.window + 3000)
+    counted = builder.window
+
+    # slot number wrap
+    fourth = builder.window + 600
+    reapply(builder, small, 0x00, third + 700)
+    builder.factor_frame(0x00, [0, 1], third + 100, fourth - model.SLOT_LEAD - 20)
+    builder.schedule_slot(fourth, 0x00, small, 3)
+    builder.drain(builder.window + 2000)
+    for index in range(8):
+        builder.stray_ant(builder.window + index * FOLD)
+    builder.window += 8 * FOLD
+    for address in (model.REG_FLAGS, model.REG_COUNT_DROP, model.REG_COUNT_DISCARD):
+        builder.read_at(address, counted + 2200)
+
+    # core reset in idle
+    fall = max(builder.window + 400, builder.ring_cursor * RING_PERIOD + 300)
+    rise = fall + 40
+    stimulus.resets[TAIL] += [(fall, 0), (rise, 1)]
+    builder.bcast_used.update(range(fall - 100, rise + 100))
+    end = builder.write(model.REG_APPLY, 0x01, at=(rise + 400) // RING_PERIOD)
+    effect = builder.effect(end)
+    builder.read_at(model.REG_STATUS, effect + 2200)
+    builder.read(model.REG_FLAGS)
+    fifth = effect + 2800
+    builder.schedule_slot(fifth, 0x01, small, 3)
+    builder.drain(builder.window + 2000)
+
+    for slot in (0xFD, 0xFE, 0xFF, 0x00, 0x01):
+        builder.slot_frame(slot, builder.slot_info[slot]['start'])
+    builder.rsmarks()
+    finish(builder, max(builder.window, builder.ring_cursor * RING_PERIOD) + 400)
+    return builder
+
+
 # RANDOM
 
 def random_configuration(rng):
@@ -811,41 +965,41 @@ def random_configuration(rng):
     return (model.encode_frame(prbs, sb_size, symbols, layers, 1), rs_mask), -(-prbs // sb_size)
 
 
-def run_random(name, seed, position):
+def run_random(name, seed, position, base):
     builder = RunBuilder(name, position, seed, 0)
     rng = builder.rng
     first_set, first_subbands = random_configuration(rng)
     second_set, second_subbands = random_configuration(rng)
     subbands = list(range(max(first_subbands, second_subbands)))
-    _, prj_done = builder.setup(first_set, 1, subbands)
+    slots = [(base + index) & 0xFF for index in range(4)]
+    _, prj_done = builder.setup(first_set, slots[0], subbands)
     first = prj_done + 400
-    builder.factor_frame(1, subbands, prj_done - 400, first - model.SLOT_LEAD - 40)
+    builder.factor_frame(slots[0], subbands, prj_done - 400, first - model.SLOT_LEAD - 40)
     extras = [0] * 6 + [1, 2, 5, FOLD, 3 * FOLD]
 
     def spacing():
         return rng.choice(extras)
 
     start = first
-    for slot in (1, 2):
+    for slot in slots[:2]:
         builder.schedule_slot(start, slot, first_set, rng.randint(1, 40), spacing=spacing)
         start = builder.window + rng.randint(0, 300)
-    second = builder.slot_info[2]
+    second = builder.slot_info[slots[1]]
     earliest = second['start'] + 300
     if second['rec']:
         earliest = max(earliest, second['rec'][0] - model.SLOT_LEAD + 300)
     builder.ring_wait(earliest - 400)
     builder.write(model.REG_FRAME, second_set[0])
     builder.write(model.REG_RS_MASK, second_set[1])
-    end = builder.write(model.REG_APPLY, 3, at=max(builder.ring_cursor, (earliest - model.CROSSING_DELAY)
-                                                     // RING_PERIOD - 6))
+    at = max(builder.ring_cursor, (earliest - model.CROSSING_DELAY) // RING_PERIOD - 6)
+    end = builder.write(model.REG_APPLY, slots[2], at=at)
     effect = builder.effect(end)
-    builder.stimulus.upstream.append((effect, list(range(position)), second_set[0], second_set[1], 3))
+    builder.stimulus.upstream.append((effect, list(range(position)), second_set[0], second_set[1], slots[2]))
     start = max(start, effect + 400)
-    for slot in (3, 4):
+    for slot in slots[2:]:
         builder.schedule_slot(start, slot, second_set, rng.randint(1, 40), spacing=spacing)
         start = builder.window + rng.randint(0, 300)
     builder.drain(builder.window + 3000)
-    slots = [1, 2, 3, 4]
     for slot in slots:
         builder.slot_frame(slot, builder.slot_info[slot]['start'])
     builder.rsmarks()
@@ -858,11 +1012,11 @@ def run_random(name, seed, position):
 
 
 def run_random1():
-    return run_random('random1', 101, 9)
+    return run_random('random1', 101, 9, 0x7E)
 
 
 def run_random2():
-    return run_random('random2', 202, TAIL)
+    return run_random('random2', 202, TAIL, 0xBE)
 
 
 RUNS = {
@@ -877,6 +1031,7 @@ RUNS = {
     'head': run_head,
     'random1': run_random1,
     'random2': run_random2,
+    'stress': run_stress,
 }
 
 

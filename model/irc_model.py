@@ -91,6 +91,7 @@ CROSSING_SPACING = 30
 STATUS_QUIET = 100
 FAC_GUARD = 64
 RING_RESET_GUARD = 10
+POINTER_GUARD = 2
 
 
 class AmbiguousCase(Exception):
@@ -356,6 +357,11 @@ class CoreNode:
         self.read_count = 0
         self.descriptors = deque()
         self.descriptor_symbol = None
+        self.refused_symbol = None
+        self.pointer_moves = deque(maxlen=8)
+        self.retired = deque(maxlen=8)
+        self.smp_refusal = None
+        self.queue_refusal = None
         self.aligned = False
         self.schedule = {}
         self.chain_accepted = {}
@@ -686,6 +692,10 @@ class CoreNode:
             self.activity['enable'].append(cycle)
         if was_running and not self.running and self.schedule:
             raise AmbiguousCase('%s: node leaves running with contributions in flight' % self.name)
+        if self.descriptors and self.descriptors[-1]['complete'] is None:
+            self.descriptors[-1]['complete'] = cycle
+            self.descriptors[-1]['cut'] = True
+            self._retire(cycle)
         self.current_slot = slot
         self.slot_configuration = self.active
         self.slot_done = False
@@ -694,10 +704,13 @@ class CoreNode:
         self.activity['slot_start'].append(cycle)
         self.event_log.append((cycle, 'slot_start', slot))
 
-    def _advance(self):
+    def _advance(self, cycle):
         configuration = self.slot_configuration
         self.element += 1
         if self.element == configuration['elements']:
+            if self.descriptors and self.descriptors[-1]['key'] == (self.current_slot, self.symbol):
+                self.descriptors[-1]['complete'] = cycle
+                self._retire(cycle)
             self.element = 0
             self.symbol += 1
             if self.symbol == configuration['symbols']:
@@ -713,12 +726,10 @@ class CoreNode:
         configuration = self.slot_configuration
         rs = bool((configuration['rs_mask'] >> self.symbol) & 1)
         if self.last_ant is not None and cycle - self.last_ant < FOLD:
-            if rs:
-                raise AmbiguousCase('%s: RS element dropped at the antenna port' % self.name)
             if self.last_ant_processing_dropped == self.last_ant:
                 raise AmbiguousCase('%s: antenna element after a processing drop' % self.name)
             self._count('drop', FLAG_DROP)
-            self._advance()
+            self._advance(cycle)
             return False
         self.last_ant = cycle
         taken = False
@@ -734,7 +745,7 @@ class CoreNode:
             x = unpack_element(data)
             self._process(cycle, x, tag)
             taken = True
-        self._advance()
+        self._advance(cycle)
         return taken
 
     def _tag(self, configuration, slot, subband, first, last, rs, descriptor):
@@ -746,34 +757,77 @@ class CoreNode:
     def _store(self, cycle, data):
         configuration = self.slot_configuration
         key = (self.current_slot, self.symbol)
+        if self.refused_symbol == key:
+            self._flag(FLAG_OVERFLOW)
+            return
+        occupancy = self.write_count - self.read_count
+        recent = sum(moved for when, moved in self.pointer_moves if when >= cycle - POINTER_GUARD)
+        smp_full = occupancy >= SMP_DEPTH
+        if smp_full != (occupancy + recent >= SMP_DEPTH):
+            raise AmbiguousCase('%s: sample meets SMP full within %d cycles of a pairing' % (self.name, POINTER_GUARD))
+        if self.descriptor_symbol != key:
+            recent = sum(1 for when in self.retired if cycle - when <= POINTER_GUARD)
+            if (len(self.descriptors) >= DESCRIPTOR_DEPTH) != (len(self.descriptors) + recent >= DESCRIPTOR_DEPTH):
+                raise AmbiguousCase('%s: new RS symbol within %d cycles of a descriptor leaving'
+                                    % (self.name, POINTER_GUARD))
+            if len(self.descriptors) >= DESCRIPTOR_DEPTH:
+                if smp_full:
+                    raise AmbiguousCase('%s: descriptor FIFO and SMP full together' % self.name)
+                if any(d['cut'] for d in self.descriptors):
+                    raise AmbiguousCase('%s: descriptor FIFO full with a cut symbol in it' % self.name)
+                self.refused_symbol = key
+                self.descriptor_symbol = key
+                self.queue_refusal = cycle
+                self._flag(FLAG_OVERFLOW)
+                return
+        if smp_full:
+            self.smp_refusal = cycle
+            self._flag(FLAG_OVERFLOW)
+            return
         if self.descriptor_symbol != key:
             self.descriptor_symbol = key
-            if len(self.descriptors) >= DESCRIPTOR_DEPTH:
-                raise AmbiguousCase('%s: descriptor FIFO full' % self.name)
             self.descriptors.append({
-                'slot': self.current_slot, 'configuration': configuration, 'start': self.write_count,
+                'slot': self.current_slot, 'key': key, 'configuration': configuration, 'start': self.write_count,
+                'count': 0, 'complete': None, 'cut': False,
                 'cov_first': self.symbol == configuration['first_rs'],
                 'cov_final': self.symbol == configuration['last_rs'],
             })
-        if self.write_count - self.read_count >= SMP_DEPTH:
-            raise AmbiguousCase('%s: sample memory full' % self.name)
-        if self.element != self.write_count - self.descriptors[-1]['start']:
-            raise AmbiguousCase('%s: stored sample out of step with its element index' % self.name)
         self.samples[self.write_count % SMP_DEPTH] = (data, cycle + 1)
         self.write_count += 1
+        self.descriptors[-1]['count'] += 1
+
+    def _retire(self, cycle):
+        """Descriptors leave the FIFO once their symbol is complete and all their samples are paired."""
+        while self.descriptors:
+            oldest = self.descriptors[0]
+            if oldest['complete'] is None or self.read_count < oldest['start'] + oldest['count']:
+                return
+            self._leave(cycle)
+
+    def _leave(self, cycle):
+        self.descriptors.popleft()
+        self.retired.append(cycle)
+        if self.queue_refusal == cycle:
+            raise AmbiguousCase('%s: descriptor leaves in the cycle of a refused store' % self.name)
+
+    def _move_pointer(self, cycle, value):
+        moved = value - self.read_count
+        if self.smp_refusal == cycle:
+            raise AmbiguousCase('%s: pairing in the cycle of a sample refused for SMP full' % self.name)
+        self.pointer_moves.append((cycle, moved))
+        self.read_count = value
 
     def _sample_available(self, cycle):
         if self.read_count >= self.write_count:
             return False
         return self.samples[self.read_count % SMP_DEPTH][1] <= cycle
 
-    def _take_sample(self):
+    def _take_sample(self, cycle):
         index = self.read_count
-        while len(self.descriptors) > 1 and self.descriptors[1]['start'] <= index:
-            self.descriptors.popleft()
-        descriptor = self.descriptors[0]
+        descriptor = next(d for d in self.descriptors if d['start'] <= index < d['start'] + d['count'])
         data = self.samples[index % SMP_DEPTH][0]
-        self.read_count += 1
+        self._move_pointer(cycle, index + 1)
+        self._retire(cycle)
         return data, descriptor, index - descriptor['start']
 
     def _rec_input(self, cycle, data, ant_taken):
@@ -786,12 +840,13 @@ class CoreNode:
             slot = self.rsmark_armed[1]
             self.rsmark_armed = None
             match = [d for d in self.descriptors if d['slot'] == slot]
-            if not match:
-                raise AmbiguousCase('%s: RSMARK finds no descriptor of its slot' % self.name)
-            while self.descriptors[0] is not match[0]:
-                self.descriptors.popleft()
-            self.read_count = match[0]['start']
-            self.aligned = True
+            if match:
+                if self.read_count > match[0]['start']:
+                    raise AmbiguousCase('%s: RSMARK after samples of its slot were paired' % self.name)
+                while self.descriptors[0] is not match[0]:
+                    self._leave(cycle)
+                self._move_pointer(cycle, match[0]['start'])
+            self.aligned = bool(match)
         if not self.aligned:
             self._count('discard', FLAG_DISCARD)
             return
@@ -799,7 +854,7 @@ class CoreNode:
             self._count('discard', FLAG_DISCARD)
             self.aligned = False
             return
-        sample, descriptor, index = self._take_sample()
+        sample, descriptor, index = self._take_sample(cycle)
         if ant_taken or (self.last_processed is not None and cycle - self.last_processed < FOLD):
             self._count('drop', FLAG_DROP)
             return
@@ -823,6 +878,12 @@ class CoreNode:
             else:
                 matrix.append(None)
         y = project(matrix, x, layers)
+        ranks = layer_ranks(layers)
+        if not ranks:
+            if tag['rs'] and self.tail:
+                raise AmbiguousCase('%s: RS element without an active layer at the tail' % self.name)
+            self.event_log.append((cycle, 'element', dict(tag)))
+            return
         if tag['rs']:
             z = y
         else:
@@ -833,7 +894,6 @@ class CoreNode:
                 raise AmbiguousCase('%s: whitening read close to a factor write' % self.name)
             self.fac_read[(bank, subband)] = cycle
             z = whiten(self.fac[(bank, subband)], y)
-        ranks = layer_ranks(layers)
         record = dict(tag)
         record.update({'z': z, 'sums': {}, 'cycles': {}, 'window': cycle, 'last_layer': ranks[-1][0]})
         for layer, rank in ranks:

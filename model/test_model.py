@@ -99,6 +99,42 @@ def test_ring_rewrite():
     assert len(outputs) == 28
 
 
+
+def stored_symbols(prbs, symbols, rs_mask, reconstructions=()):
+    # Node at position 1 with no active layer, so no PRJ word or factor is needed
+    node = model.CoreNode('store_test')
+    node.apply(0, 1, model.encode_frame(prbs, 1, symbols, 0x0, 1), rs_mask, 7)
+    node.step(1, 1, None, None, None, None, 1)
+    node.step(2, 1, None, None, None, model.frame_header(model.FRAME_SLOT, 7), 1)
+    node.step(3, 1, None, None, None, model.frame_header(model.FRAME_RSMARK, 7), 1)
+    start = 2 + model.SLOT_LEAD - model.HOP_DELAY
+    elements = 12 * prbs * symbols
+    rec_cycles = {start + model.FOLD * index + model.FOLD // 2 for index in reconstructions}
+    for cycle in range(4, start + model.FOLD * (max(reconstructions, default=elements) + 2)):
+        ant = 1 if cycle >= start and (cycle - start) % model.FOLD == 0 and cycle < start + model.FOLD * elements \
+            else None
+        rec = 2 if cycle in rec_cycles else None
+        node.step(cycle, 1, ant, rec, None, None, 1)
+    return node
+
+
+def test_descriptor_fifo_full():
+    node = stored_symbols(1, 6, 0b111111)
+    assert [d['key'][1] for d in node.descriptors] == [0, 1, 2, 3]
+    assert node.write_count == 48
+    assert node.flags == 1 << model.FLAG_OVERFLOW
+
+
+def test_smp_full_shifts_indices():
+    elements = 12 * 22
+    node = stored_symbols(22, 1, 0b1, reconstructions=range(model.SMP_DEPTH + 2, model.SMP_DEPTH + 2 + elements))
+    assert node.write_count == elements - 3
+    assert node.flags == (1 << model.FLAG_OVERFLOW) | (1 << model.FLAG_DISCARD)
+    assert node.counters['discard'] == 3
+    tags = [detail for cycle, kind, detail in node.event_log if kind == 'element']
+    assert len(tags) == elements - 3
+    assert tags[-1]['subband'] == 21 and not tags[-1]['sb_last']
+
 if __name__ == '__main__':
     failures = 0
     for name, function in sorted(globals().items()):
