@@ -27,9 +27,6 @@ module cov_unit
   localparam int PRODUCTS = 32;
   localparam int MULTIPLIERS = (PRODUCTS + FOLD - 1) / FOLD;
   localparam int ENTRIES = 16;
-  localparam int CHUNK_WIDTH = 8;
-  localparam int CHUNKS = CHAIN_W / CHUNK_WIDTH;
-  localparam int PARTIAL_WIDTH = CHAIN_W + CHUNK_WIDTH;
   localparam int PRODUCT_WIDTH = 2 * CHAIN_W;
   localparam int ENTRY_WIDTH = PRODUCT_WIDTH + 1;
   localparam int TERM_WIDTH = ENTRY_WIDTH - COV_SHIFT;
@@ -295,10 +292,12 @@ module cov_unit
     logic operand_clock;
     logic [CHAIN_W-1:0] operand_one_value;
     logic [CHAIN_W-1:0] operand_two_value;
+    logic operand_subtract;
     logic operand_loaded;
     logic partial_loaded;
     logic partial_clock;
-    logic [CHUNKS*PARTIAL_WIDTH-1:0] partial;
+    logic [PRODUCT_WIDTH-1:0] partial_sum;
+    logic [PRODUCT_WIDTH-1:0] partial_carry;
 
     always_ff @(posedge unit_clock) begin
       if (!reset_n) begin
@@ -354,6 +353,7 @@ module cov_unit
     always_ff @(posedge operand_clock) begin
       operand_one_value <= one_next;
       operand_two_value <= two_next;
+      operand_subtract <= |(select & SUBTRACT_SLOTS[SLOTS-1:0]);
     end
 
     clock_gate u_partial_gate (
@@ -363,34 +363,22 @@ module cov_unit
       .gated_clk   (partial_clock)
     );
 
-    split_multiplier #(
+    booth_multiplier #(
       .MULTIPLICAND_WIDTH (CHAIN_W),
       .MULTIPLIER_WIDTH   (CHAIN_W),
-      .CHUNK_WIDTH        (CHUNK_WIDTH)
+      .OUTPUT_WIDTH       (PRODUCT_WIDTH)
     ) u_multiplier (
       .clk          (partial_clock),
       .multiplicand (operand_one_value),
       .multiplier   (operand_two_value),
-      .partial      (partial)
+      .negate       (operand_subtract),
+      .sum          (partial_sum),
+      .carry        (partial_carry)
     );
 
     // PRODUCT
-    // A subtracted product is inverted and gets +1 for each of its three chunks.
     logic product_clock;
     logic [PRODUCT_WIDTH-1:0] product_value;
-    logic subtract;
-    logic [PRODUCT_WIDTH-1:0] flip;
-    logic [PRODUCT_WIDTH-1:0] product_next;
-
-    assign subtract = |(tick[FOLD+1:2] & SUBTRACT_SLOTS);
-    assign flip = {PRODUCT_WIDTH{subtract}};
-
-    always_comb begin
-      product_next = PRODUCT_WIDTH'({subtract, subtract});
-      for (int i = 0; i < CHUNKS; i++) begin
-        product_next += (PRODUCT_WIDTH'(signed'(partial[PARTIAL_WIDTH*i +: PARTIAL_WIDTH])) << (CHUNK_WIDTH * i)) ^ flip;
-      end
-    end
 
     clock_gate u_product_gate (
       .clk         (clk),
@@ -400,7 +388,7 @@ module cov_unit
     );
 
     always_ff @(posedge product_clock) begin
-      product_value <= product_next;
+      product_value <= partial_sum + partial_carry;
     end
 
     assign product[m] = product_value;

@@ -28,9 +28,8 @@ module proj_unit
   localparam int QUADS = (MULTIPLIERS + 3) / 4;
   localparam int COMPONENTS = 8;                        // real and imaginary part of each layer
   localparam int ROW_WIDTH = 8 * COEF_W;                // four complex coefficients of a layer
-  localparam int CHUNK_WIDTH = COEF_W / 2;
-  localparam int PARTIAL_WIDTH = RESIDUAL_W + CHUNK_WIDTH;
-  localparam int SUM_WIDTH = 32;
+  localparam int QUAD_WIDTH = RESIDUAL_W + COEF_W + 2;   // four products
+  localparam int SUM_WIDTH = QUAD_WIDTH + 1;
   localparam int TICKS = FOLD + 3;
   localparam int CYCLES_USED = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam logic [SUM_WIDTH-1:0] ROUND_HALF = SUM_WIDTH'(1) << (PROJ_SHIFT - 1);
@@ -143,12 +142,6 @@ module proj_unit
     return found;
   endfunction
 
-  function automatic logic low_member(int multiplier, logic [FOLD-1:0] phase);
-    logic [FOLD-1:0] cycles;
-    cycles = low_cycles(multiplier);
-    return ((cycles | ~used_cycles()) == {FOLD{1'b1}}) || (|(phase & cycles));
-  endfunction
-
   localparam logic [FOLD-1:0] USED_CYCLES = used_cycles();
   localparam logic [FOLD-1:0] CARRY_IN_CYCLES = carry_in_cycles();
   localparam logic [FOLD-1:0] CARRY_OUT_CYCLES = carry_out_cycles();
@@ -171,7 +164,7 @@ module proj_unit
   );
 
   // ELEMENT PIPELINE
-  logic [FOLD-1:0] phase_partial;        // partial products of array cycle c are registered
+  logic [FOLD-1:0] phase_partial;        // products of array cycle c are registered
   logic [FOLD-1:0] phase_total;          // quad sums of array cycle c are registered
 
   always_ff @(posedge unit_clock) begin
@@ -349,12 +342,17 @@ module proj_unit
   // Each lane has its own one-hot select register so that the 768-bit coefficient
   // selection is one AND-OR level behind a local register; the operand registers load
   // only for products of active layers, so an idle multiplier's inputs hold still.
-  logic [SUM_WIDTH-1:0] term_first [MULTIPLIERS];
-  logic [SUM_WIDTH-1:0] term_second [MULTIPLIERS];
-  logic [MULTIPLIERS-1:0] subtract;
+  logic [QUAD_WIDTH-1:0] product_sum [MULTIPLIERS];
+  logic [QUAD_WIDTH-1:0] product_carry [MULTIPLIERS];
+  logic [MULTIPLIERS-1:0] product_low;   // the registered product belongs to the low component
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [MULTIPLIERS-1:0] product_high;  // unused when no cycle holds two components
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_lane
     localparam int SLOTS = slots_of(m);
+    localparam logic [FOLD-1:0] LOW_CYCLES = low_cycles(m);
+    localparam logic [FOLD-1:0] HIGH_CYCLES = high_cycles(m);
     localparam logic [FOLD-1:0] SUBTRACT_CYCLES = subtract_cycles(m);
 
     logic [SLOTS-1:0] select [2];        // half, array cycle
@@ -365,9 +363,9 @@ module proj_unit
     logic operand_clock;
     logic [COEF_W-1:0] operand_coefficient;
     logic [RESIDUAL_W-1:0] operand_x;
+    logic operand_subtract;
     logic operand_loaded;
-    logic partial_clock;
-    logic [2*PARTIAL_WIDTH-1:0] partial;
+    logic product_clock;
 
     always_ff @(posedge unit_clock) begin
       if (!reset_n) begin
@@ -415,39 +413,69 @@ module proj_unit
     always_ff @(posedge operand_clock) begin
       operand_coefficient <= coefficient_next;
       operand_x <= x_next;
+      operand_subtract <= |((select[0] | select[1]) & SUBTRACT_CYCLES[SLOTS-1:0]);
     end
 
-    clock_gate u_partial_gate (
+    clock_gate u_product_gate (
       .clk         (clk),
       .enable      (operand_loaded || !reset_n),
       .test_enable (scan_en),
-      .gated_clk   (partial_clock)
+      .gated_clk   (product_clock)
     );
 
-    split_multiplier #(
+    booth_multiplier #(
       .MULTIPLICAND_WIDTH (RESIDUAL_W),
       .MULTIPLIER_WIDTH   (COEF_W),
-      .CHUNK_WIDTH        (CHUNK_WIDTH)
+      .OUTPUT_WIDTH       (QUAD_WIDTH)
     ) u_multiplier (
-      .clk          (partial_clock),
+      .clk          (product_clock),
       .multiplicand (operand_x),
       .multiplier   (operand_coefficient),
-      .partial      (partial)
+      .negate       (operand_subtract),
+      .sum          (product_sum[m]),
+      .carry        (product_carry[m])
     );
 
-    // signed terms; a subtracted product is inverted here and gets +2 in the sum
-    logic [SUM_WIDTH-1:0] flip;
+    // Group membership follows the array cycle even when the operands hold still, so the
+    // held product of an inactive layer stays in its own component.
+    if (((LOW_CYCLES | ~USED_CYCLES) & {FOLD{1'b1}}) == {FOLD{1'b1}}) begin : g_low_always
+      assign product_low[m] = 1'b1;
+    end else begin : g_low_masked
+      logic operand_low;
 
-    assign subtract[m] = |(phase_partial & SUBTRACT_CYCLES);
-    assign flip = {SUM_WIDTH{subtract[m]}};
-    assign term_first[m] = SUM_WIDTH'(signed'(partial[0 +: PARTIAL_WIDTH])) ^ flip;
-    assign term_second[m] = (SUM_WIDTH'(signed'(partial[PARTIAL_WIDTH +: PARTIAL_WIDTH])) << CHUNK_WIDTH) ^ flip;
+      always_ff @(posedge unit_clock) begin
+        if (!reset_n) begin
+          operand_low <= 1'b0;
+          product_low[m] <= 1'b0;
+        end else begin
+          operand_low <= |((select[0] | select[1]) & LOW_CYCLES[SLOTS-1:0]);
+          product_low[m] <= operand_low;
+        end
+      end
+    end
+
+    if (HIGH_CYCLES != '0) begin : g_high
+      logic operand_high;
+
+      always_ff @(posedge unit_clock) begin
+        if (!reset_n) begin
+          operand_high <= 1'b0;
+          product_high[m] <= 1'b0;
+        end else begin
+          operand_high <= |((select[0] | select[1]) & HIGH_CYCLES[SLOTS-1:0]);
+          product_high[m] <= operand_high;
+        end
+      end
+    end else begin : g_no_high
+      assign product_high[m] = 1'b0;
+    end
+
   end
 
   // QUAD SUMS
   logic quad_clock;
-  logic [SUM_WIDTH-1:0] quad_low [QUADS];
-  logic [SUM_WIDTH-1:0] quad_high [QUADS];
+  logic [QUAD_WIDTH-1:0] quad_low [QUADS];
+  logic [QUAD_WIDTH-1:0] quad_high [QUADS];
 
   clock_gate u_quad_gate (
     .clk         (clk),
@@ -456,23 +484,17 @@ module proj_unit
     .gated_clk   (quad_clock)
   );
 
-  // A lane is masked into the low or high component by the array cycle; where every used
-  // cycle of a lane is low, its low mask is the constant one.
   for (genvar q = 0; q < QUADS; q++) begin : g_quad
     localparam int FIRST = 4 * q;
     localparam int LAST = 4 * q + 3 < MULTIPLIERS ? 4 * q + 3 : MULTIPLIERS - 1;
 
-    logic [SUM_WIDTH-1:0] low_next;
-    logic [SUM_WIDTH-1:0] member;
+    logic [QUAD_WIDTH-1:0] low_next;
 
     always_comb begin
       low_next = '0;
-      member = '0;
       for (int m = FIRST; m <= LAST; m++) begin
-        member = {SUM_WIDTH{low_member(m, phase_partial)}};
-        low_next += member & term_first[m];
-        low_next += member & term_second[m];
-        low_next += member & SUM_WIDTH'({subtract[m], 1'b0});
+        low_next += {QUAD_WIDTH{product_low[m]}} & product_sum[m];
+        low_next += {QUAD_WIDTH{product_low[m]}} & product_carry[m];
       end
     end
 
@@ -481,17 +503,13 @@ module proj_unit
     end
 
     if (quad_has_high(q)) begin : g_high
-      logic [SUM_WIDTH-1:0] high_next;
-      logic [SUM_WIDTH-1:0] high_member;
+      logic [QUAD_WIDTH-1:0] high_next;
 
       always_comb begin
         high_next = '0;
-        high_member = '0;
         for (int m = FIRST; m <= LAST; m++) begin
-          high_member = {SUM_WIDTH{|(phase_partial & high_cycles(m))}};
-          high_next += high_member & term_first[m];
-          high_next += high_member & term_second[m];
-          high_next += high_member & SUM_WIDTH'({subtract[m], 1'b0});
+          high_next += {QUAD_WIDTH{product_high[m]}} & product_sum[m];
+          high_next += {QUAD_WIDTH{product_high[m]}} & product_carry[m];
         end
       end
 
@@ -539,8 +557,8 @@ module proj_unit
     low_total = low_start;
     high_total = ROUND_HALF;
     for (int q = 0; q < QUADS; q++) begin
-      low_total += quad_low[q];
-      high_total += quad_high[q];
+      low_total += SUM_WIDTH'(signed'(quad_low[q]));
+      high_total += SUM_WIDTH'(signed'(quad_high[q]));
     end
   end
 

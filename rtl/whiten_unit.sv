@@ -27,9 +27,7 @@ module whiten_unit
   localparam int MULTIPLIERS = (PRODUCTS + FOLD - 1) / FOLD;
   localparam int COMPONENTS = 8;                        // real and imaginary part of each layer
   localparam int FIELDS = 16;
-  localparam int CHUNK_WIDTH = FACTOR_W / 2;
-  localparam int PARTIAL_WIDTH = CHAIN_W + CHUNK_WIDTH;
-  localparam int SUM_WIDTH = 42;
+  localparam int SUM_WIDTH = CHAIN_W + FACTOR_W + 2;   // seven products
   localparam int TICKS = FOLD + 3;
   localparam int STAGES = FOLD + 5;
   localparam logic [SUM_WIDTH-1:0] ROUND_HALF = SUM_WIDTH'(1) << (WHITEN_SHIFT - 1);
@@ -166,7 +164,7 @@ module whiten_unit
   element_tag_t tag_stage;
   logic [191:0] y_stage;
   logic data_start;
-  logic [FOLD-1:0] phase_sum;            // partial products of slot c are registered
+  logic [FOLD-1:0] phase_sum;            // products of slot c are registered
 
   clock_gate u_tag_gate (
     .clk         (clk),
@@ -369,20 +367,22 @@ module whiten_unit
     logic operand_clock;
     logic [FACTOR_W-1:0] operand_factor;
     logic [CHAIN_W-1:0] operand_y;
+    logic operand_subtract;
     logic operand_loaded;
-    logic partial_loaded;
-    logic partial_clock;
-    logic [2*PARTIAL_WIDTH-1:0] partial;
+    logic product_loaded;
+    logic product_clock;
+    logic [SUM_WIDTH-1:0] product_sum;
+    logic [SUM_WIDTH-1:0] product_carry;
 
     always_ff @(posedge unit_clock) begin
       if (!reset_n) begin
         select <= '0;
         operand_loaded <= 1'b0;
-        partial_loaded <= 1'b0;
+        product_loaded <= 1'b0;
       end else begin
         select <= {select[SLOTS-2:0], data_start};
         operand_loaded <= operand_enable;
-        partial_loaded <= operand_loaded;
+        product_loaded <= operand_loaded;
       end
     end
 
@@ -420,44 +420,39 @@ module whiten_unit
     always_ff @(posedge operand_clock) begin
       operand_factor <= factor_next;
       operand_y <= y_next;
+      operand_subtract <= |(select & SUBTRACT_SLOTS[SLOTS-1:0]);
     end
 
-    clock_gate u_partial_gate (
+    clock_gate u_product_gate (
       .clk         (clk),
       .enable      (operand_loaded || !reset_n),
       .test_enable (scan_en),
-      .gated_clk   (partial_clock)
+      .gated_clk   (product_clock)
     );
 
-    split_multiplier #(
+    booth_multiplier #(
       .MULTIPLICAND_WIDTH (CHAIN_W),
       .MULTIPLIER_WIDTH   (FACTOR_W),
-      .CHUNK_WIDTH        (CHUNK_WIDTH)
+      .OUTPUT_WIDTH       (SUM_WIDTH)
     ) u_multiplier (
-      .clk          (partial_clock),
+      .clk          (product_clock),
       .multiplicand (operand_y),
       .multiplier   (operand_factor),
-      .partial      (partial)
+      .negate       (operand_subtract),
+      .sum          (product_sum),
+      .carry        (product_carry)
     );
 
     // ACCUMULATION
-    // A subtracted product is inverted and gets +2; a product not needed adds nothing.
+    // A product that is not needed adds nothing.
     logic sum_clock;
     logic [SUM_WIDTH-1:0] accumulator;
     logic first;
-    logic subtract;
-    logic [SUM_WIDTH-1:0] flip;
     logic [SUM_WIDTH-1:0] keep;
-    logic [SUM_WIDTH-1:0] term_first;
-    logic [SUM_WIDTH-1:0] term_second;
     logic [SUM_WIDTH-1:0] base;
 
     assign first = |(phase_sum & FIRST_SLOTS);
-    assign subtract = |(phase_sum & SUBTRACT_SLOTS);
-    assign flip = {SUM_WIDTH{subtract}};
-    assign keep = {SUM_WIDTH{partial_loaded}};
-    assign term_first = keep & (SUM_WIDTH'(signed'(partial[0 +: PARTIAL_WIDTH])) ^ flip);
-    assign term_second = keep & ((SUM_WIDTH'(signed'(partial[PARTIAL_WIDTH +: PARTIAL_WIDTH])) << CHUNK_WIDTH) ^ flip);
+    assign keep = {SUM_WIDTH{product_loaded}};
     assign base = first ? ROUND_HALF : accumulator;
 
     clock_gate u_sum_gate (
@@ -468,7 +463,7 @@ module whiten_unit
     );
 
     always_ff @(posedge sum_clock) begin
-      accumulator <= base + term_first + term_second + SUM_WIDTH'({partial_loaded && subtract, 1'b0});
+      accumulator <= base + (keep & product_sum) + (keep & product_carry);
     end
 
     assign sum[m] = accumulator;
