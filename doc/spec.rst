@@ -303,7 +303,12 @@ progress, the readout is overrun in cycle ``T' + 1``, with *T'* that element's
 last chain cycle. Every data beat first presented in that cycle or later
 carries zero data, the status beat reports the readout incomplete, and flag
 OVERRUN is set. The beat on the port at that moment is not changed or withdrawn.
-Covariance write-backs always win the SRAM port over the readout.
+Covariance write-backs always win the SRAM port over the readout. A
+waiting readout that is overrun sends all its data beats as zero and reports
+incomplete. An overrun while the status beat is on the port leaves that beat
+unchanged and sets OVERRUN. An element in the cycle the status beat is taken
+does not overrun it. After a core reset the covariance sums are undefined until
+the first element of a subband starts them again.
 
 Resets
 ------

@@ -1,8 +1,8 @@
 // Radix-4 Booth multiplier reduced to a registered carry-save pair.
 module booth_multiplier #(
   parameter int MULTIPLICAND_WIDTH = 24,
-  parameter int MULTIPLIER_WIDTH = 16,       // even
-  parameter int OUTPUT_WIDTH = 40            // sum + carry is the product modulo 2**OUTPUT_WIDTH
+  parameter int MULTIPLIER_WIDTH = 16,       // even, not above MULTIPLICAND_WIDTH
+  parameter int OUTPUT_WIDTH = 40            // at least both widths together
 ) (
   input  logic                          clk,
   input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
@@ -14,6 +14,7 @@ module booth_multiplier #(
 
   localparam int DIGITS = MULTIPLIER_WIDTH / 2;
   localparam int ROWS = DIGITS + 1;
+  localparam int ROW_WIDTH = MULTIPLICAND_WIDTH + 1;     // twice the multiplicand fits
 
   function automatic int rows_after(int level);
     int rows;
@@ -35,34 +36,48 @@ module booth_multiplier #(
     return levels;
   endfunction
 
+  // Each row enters with its sign bit inverted and without sign extension; this constant
+  // takes back the 2**(ROW_WIDTH - 1) that the inversion adds to every row.
+  function automatic logic [OUTPUT_WIDTH-1:0] sign_offset();
+    logic [OUTPUT_WIDTH-1:0] offset;
+    offset = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      offset = offset - (OUTPUT_WIDTH'(1) << (ROW_WIDTH - 1 + 2 * k));
+    end
+    return offset;
+  endfunction
+
   localparam int LEVELS = level_count();
+  localparam logic [OUTPUT_WIDTH-1:0] SIGN_OFFSET = sign_offset();
 
   // PARTIAL PRODUCTS
   // Digit k is -2 b[2k+1] + b[2k] + b[2k-1]. A negative digit enters as the inverted
   // magnitude plus one at bit 2k, and negate flips the sign of every digit.
   logic [MULTIPLIER_WIDTH:0] window;
-  logic [OUTPUT_WIDTH-1:0] single;
-  logic [OUTPUT_WIDTH-1:0] double;
+  logic [ROW_WIDTH-1:0] single;
+  logic [ROW_WIDTH-1:0] double;
   logic [OUTPUT_WIDTH-1:0] increments;
   logic [OUTPUT_WIDTH-1:0] rows [ROWS];
 
   assign window = {multiplier, 1'b0};
-  assign single = OUTPUT_WIDTH'(signed'(multiplicand));
-  assign double = single << 1;
+  assign single = ROW_WIDTH'(signed'(multiplicand));
+  assign double = {multiplicand, 1'b0};
 
   for (genvar k = 0; k < DIGITS; k++) begin : g_digit
     logic [2:0] bits;
     logic one;
     logic two;
     logic negative;
-    logic [OUTPUT_WIDTH-1:0] magnitude;
+    logic [ROW_WIDTH-1:0] magnitude;
+    logic [ROW_WIDTH-1:0] term;
 
     assign bits = window[2*k +: 3];
     assign one = bits[1] ^ bits[0];
     assign two = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
     assign negative = bits[2] ^ negate;
-    assign magnitude = ({OUTPUT_WIDTH{one}} & single) | ({OUTPUT_WIDTH{two}} & double);
-    assign rows[k] = (magnitude ^ {OUTPUT_WIDTH{negative}}) << (2 * k);
+    assign magnitude = ({ROW_WIDTH{one}} & single) | ({ROW_WIDTH{two}} & double);
+    assign term = magnitude ^ {ROW_WIDTH{negative}};
+    assign rows[k] = OUTPUT_WIDTH'({!term[ROW_WIDTH-1], term[ROW_WIDTH-2:0]}) << (2 * k);
     assign increments[2*k +: 2] = {1'b0, negative};
   end
 
@@ -70,7 +85,8 @@ module booth_multiplier #(
     assign increments[OUTPUT_WIDTH-1:2*DIGITS] = '0;
   end
 
-  assign rows[DIGITS] = increments;
+  // The increments sit below bit 2 * DIGITS and the offset above the multiplicand width.
+  assign rows[DIGITS] = increments | SIGN_OFFSET;
 
   // CARRY-SAVE TREE
   for (genvar l = 0; l < LEVELS; l++) begin : g_level

@@ -29,8 +29,7 @@ module cov_unit
   localparam int ENTRIES = 16;
   localparam int PRODUCT_WIDTH = 2 * CHAIN_W;
   localparam int ENTRY_WIDTH = PRODUCT_WIDTH + 1;
-  localparam int TERM_WIDTH = ENTRY_WIDTH - COV_SHIFT;
-  localparam int TICKS = FOLD + 5;
+  localparam int TICKS = FOLD + 4;
   localparam logic [ENTRY_WIDTH-1:0] ROUND_HALF = ENTRY_WIDTH'(1) << (COV_SHIFT - 1);
   localparam logic [31:0] COUNTDOWN_START = 32'(READOUT_DELAY - 2);
 
@@ -39,7 +38,7 @@ module cov_unit
   // positions m * FOLD to m * FOLD + FOLD - 1, in reverse order when m is odd, so that an
   // entry split between two multipliers has both products in the same cycle; the lower
   // multiplier then adds its neighbour's product. Every entry completes in slots 1 to
-  // FOLD - 1, which leaves slot FOLD (of the next window) free for the write-back.
+  // FOLD - 1, so each accumulator changes once a window, a fixed time after its element.
   function automatic int position_of(int multiplier, int slot);
     return multiplier % 2 == 0 ? multiplier * FOLD + slot : multiplier * FOLD + FOLD - 1 - slot;
   endfunction
@@ -167,16 +166,26 @@ module cov_unit
     return first > second ? first : second;
   endfunction
 
+  function automatic logic [COV_W-1:0] saturate(logic [COV_W+1:0] value);
+    if (value[COV_W+1:COV_W-1] == 3'b000 || value[COV_W+1:COV_W-1] == 3'b111) begin
+      return value[COV_W-1:0];
+    end
+    return {value[COV_W+1], {(COV_W-1){!value[COV_W+1]}}};
+  endfunction
+
   // UNIT CLOCK
   logic unit_clock;
   logic [3:0] start;                     // start[t] high t + 1 cycles after an element's first beat
-  logic [TICKS-1:0] tick;                // tick[t] high t + 5 cycles after it
+  logic [TICKS-1:0] tick;                // tick[t] high t + 5 cycles after the first beat
   logic countdown_active;
   logic waiting_valid;
   logic fresh;
+  logic writeback_capture;               // COV1 old word registered, COV0 old word read
+  logic writeback_high;                  // COV1 written, COV0 old word registered
+  logic writeback_low;                   // COV0 written
   logic busy;
 
-  assign busy = (|start) | (|tick) | countdown_active | cov_valid | waiting_valid | fresh | overrun;
+  assign busy = (|start) | (|tick) | writeback_high | writeback_low | countdown_active | cov_valid | waiting_valid | fresh | overrun;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -262,7 +271,7 @@ module cov_unit
       subband_array <= subband_first;
       flags_array <= flags_first;
     end
-    if (tick[4]) begin
+    if (tick[3]) begin
       subband_late <= subband_array;
       flags_late <= flags_array;
     end
@@ -275,7 +284,8 @@ module cov_unit
   // MULTIPLIER LANES
   logic [PRODUCT_WIDTH-1:0] product [MULTIPLIERS];
   logic [MULTIPLIERS-1:0] product_loaded;
-  logic [ENTRY_WIDTH-1:0] entry_sum [MULTIPLIERS];
+  logic [COV_W-1:0] accumulator [ENTRIES];    // saturated
+  logic [COV_W+1:0] accumulated [MULTIPLIERS];
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_lane
     localparam int SLOTS = slots_of(m);
@@ -394,6 +404,7 @@ module cov_unit
     assign product[m] = product_value;
 
     // ENTRY
+    // The first and split flags are registered one cycle ahead to keep them off the adder path.
     logic entry_clock;
     logic [ENTRY_WIDTH-1:0] entry_value;
     logic first;
@@ -401,14 +412,28 @@ module cov_unit
     logic [ENTRY_WIDTH-1:0] own_term;
     logic [ENTRY_WIDTH-1:0] neighbour_term;
 
-    assign first = |(tick[FOLD+2:3] & FIRST_SLOTS);
+    always_ff @(posedge unit_clock) begin
+      if (!reset_n) begin
+        first <= 1'b0;
+      end else begin
+        first <= |(tick[FOLD+1:2] & FIRST_SLOTS);
+      end
+    end
+
     assign base = first ? ROUND_HALF : entry_value;
     assign own_term = {ENTRY_WIDTH{product_loaded[m]}} & ENTRY_WIDTH'(signed'(product[m]));
 
     if (SPLIT_SLOTS != '0) begin : g_split
       logic split;
 
-      assign split = |(tick[FOLD+2:3] & SPLIT_SLOTS);
+      always_ff @(posedge unit_clock) begin
+        if (!reset_n) begin
+          split <= 1'b0;
+        end else begin
+          split <= |(tick[FOLD+1:2] & SPLIT_SLOTS);
+        end
+      end
+
       assign neighbour_term = {ENTRY_WIDTH{split && product_loaded[m+1]}} & ENTRY_WIDTH'(signed'(product[m+1]));
     end else begin : g_no_split
       assign neighbour_term = '0;
@@ -425,80 +450,114 @@ module cov_unit
       entry_value <= base + own_term + neighbour_term;
     end
 
-    assign entry_sum[m] = entry_value;
+    // ACCUMULATION
+    // One adder per lane: in the cycle after an entry completes, its subband accumulator
+    // takes round(entry, 16). The accumulator to add to, or zero at the first element of a
+    // subband, is picked a cycle ahead; it last changed an element ago. Accumulators hold
+    // the sum before saturation, which is applied where they are read.
+    logic pick_clock;
+    logic pick;
+    logic [COV_W-1:0] picked_next;
+    logic [COV_W-1:0] picked;
+
+    always_comb begin
+      pick = 1'b0;
+      picked_next = '0;
+      for (int q = 0; q < ENTRIES; q++) begin
+        pick |= owner_of(q) == m && tick[done_slot_of(q) + 3];
+        picked_next |= {COV_W{owner_of(q) == m && tick[done_slot_of(q) + 3]}} & accumulator[q];
+      end
+    end
+
+    clock_gate u_pick_gate (
+      .clk         (clk),
+      .enable      (pick || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (pick_clock)
+    );
+
+    always_ff @(posedge pick_clock) begin
+      picked <= {COV_W{!subband_start}} & picked_next;
+    end
+
+    assign accumulated[m] = (COV_W+2)'(signed'(picked)) + (COV_W+2)'(signed'(entry_value[ENTRY_WIDTH-1:COV_SHIFT]));
   end
 
-  // WRITE-BACK TIMING
-  // The old words are read in slot FOLD - 1 + 4 and written one cycle later, when every
-  // entry of the element is final and before the next element's first entry.
-  logic writeback_read;
-  logic writeback_write;
-
-  assign writeback_read = tick[FOLD+3] && subband_end && !symbol_first;
-  assign writeback_write = tick[FOLD+4] && subband_end;
-
   // SUBBAND ACCUMULATORS
-  // One adder per entry serves both the accumulation, in the cycle after its entry
-  // completes, and the write-back sum; both saturate to 32 bits.
-  logic [255:0] cov0_read_data;
-  logic [255:0] cov1_read_data;
-  logic [255:0] cov0_write_data;
-  logic [255:0] cov1_write_data;
-
   for (genvar q = 0; q < ENTRIES; q++) begin : g_entry
-    localparam int OWNER = owner_of(q);
-    localparam int DONE = done_slot_of(q);
-
-    logic accumulate;
     logic accumulator_clock;
-    logic [COV_W-1:0] accumulator;
-    logic [COV_W-1:0] memory;
-    logic [COV_W-1:0] addend_one;
-    logic [COV_W:0] addend_two;
-    logic [COV_W+1:0] total;
-    logic [COV_W-1:0] saturated;
-
-    assign accumulate = tick[DONE+4];
-
-    if (q < 8) begin : g_cov0
-      assign memory = cov0_read_data[COV_W*q +: COV_W];
-      assign cov0_write_data[COV_W*q +: COV_W] = saturated;
-    end else begin : g_cov1
-      assign memory = cov1_read_data[COV_W*(q-8) +: COV_W];
-      assign cov1_write_data[COV_W*(q-8) +: COV_W] = saturated;
-    end
-
-    always_comb begin
-      addend_one = accumulator;
-      addend_two = '0;
-      if (accumulate) begin
-        addend_one = subband_start ? '0 : accumulator;
-        addend_two = entry_sum[OWNER][ENTRY_WIDTH-1:COV_SHIFT];
-      end else if (writeback_write && !symbol_first) begin
-        addend_two = (COV_W+1)'(signed'(memory));
-      end
-    end
-
-    assign total = (COV_W+2)'(signed'(addend_one)) + (COV_W+2)'(signed'(addend_two));
-
-    always_comb begin
-      if (total[COV_W+1:COV_W-1] == 3'b000 || total[COV_W+1:COV_W-1] == 3'b111) begin
-        saturated = total[COV_W-1:0];
-      end else begin
-        saturated = {total[COV_W+1], {(COV_W-1){!total[COV_W+1]}}};
-      end
-    end
+    logic [COV_W+1:0] value;
 
     clock_gate u_accumulator_gate (
       .clk         (clk),
-      .enable      (accumulate || !reset_n),
+      .enable      (tick[done_slot_of(q)+4] || !reset_n),
       .test_enable (scan_en),
       .gated_clk   (accumulator_clock)
     );
 
     always_ff @(posedge accumulator_clock) begin
-      accumulator <= saturated;
+      value <= accumulated[owner_of(q)];
     end
+
+    assign accumulator[q] = saturate(value);
+  end
+
+  // WRITE-BACK
+  // COV1 and then COV0 are read ahead while the subband's last element completes. Each old
+  // word is registered, and the saturated sums go to the memory in the next cycle: COV1 in
+  // cycle FOLD + 4 of the element and COV0 one cycle later, before the next element can
+  // change an accumulator. The readout keeps off the memories meanwhile.
+  logic writeback_read;                  // COV1 old word read
+  logic writeback_busy;
+  logic writeback_replace;               // first RS symbol: the old words are not added
+  logic [5:0] writeback_subband;
+  logic old_clock;
+  logic [255:0] old_words;
+  logic [255:0] write_data;
+  logic [255:0] cov0_read_data;
+  logic [255:0] cov1_read_data;
+
+  assign writeback_read = tick[FOLD+2] && subband_end && !symbol_first;
+  assign writeback_capture = tick[FOLD+3] && subband_end;
+  assign writeback_busy = writeback_read || writeback_capture || writeback_high || writeback_low;
+
+  always_ff @(posedge unit_clock) begin
+    if (!reset_n) begin
+      writeback_high <= 1'b0;
+      writeback_low <= 1'b0;
+    end else begin
+      writeback_high <= writeback_capture;
+      writeback_low <= writeback_high;
+    end
+  end
+
+  always_ff @(posedge unit_clock) begin
+    if (writeback_capture) begin
+      writeback_subband <= subband_late;
+      writeback_replace <= symbol_first;
+    end
+  end
+
+  clock_gate u_old_gate (
+    .clk         (clk),
+    .enable      (writeback_capture || writeback_high || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (old_clock)
+  );
+
+  always_ff @(posedge old_clock) begin
+    if (writeback_high) begin
+      old_words <= {256{!writeback_replace}} & cov0_read_data;
+    end else begin
+      old_words <= {256{!symbol_first}} & cov1_read_data;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_writeback
+    logic [COV_W-1:0] new_value;
+
+    assign new_value = writeback_low ? accumulator[i] : accumulator[i+8];
+    assign write_data[COV_W*i +: COV_W] = saturate((COV_W+2)'(signed'(new_value)) + (COV_W+2)'(signed'(old_words[COV_W*i +: COV_W])));
   end
 
   // READOUT SCHEDULE
@@ -602,25 +661,18 @@ module cov_unit
       current_slot <= due_slot;
       current_count <= due_count;
       current_overrun <= 1'b0;
-    end else if (taken) begin
-      case (beat_kind)
-        BEAT_HEADER: begin
-          beat_kind <= BEAT_DATA;
-          beat_subband <= '0;
-          beat_index <= '0;
-        end
-        BEAT_DATA: begin
-          beat_index <= beat_index + 3'd1;
-          if (last_beat_of_subband) begin
-            beat_subband <= beat_subband + 6'd1;
-          end
-          if (last_beat_of_subband && last_subband) begin
-            beat_kind <= BEAT_STATUS;
-          end
-        end
-        default: begin
-        end
-      endcase
+    end else if (taken && beat_kind == BEAT_HEADER) begin
+      beat_kind <= BEAT_DATA;
+      beat_subband <= '0;
+      beat_index <= '0;
+    end else if (taken && beat_kind == BEAT_DATA) begin
+      beat_index <= beat_index + 3'd1;
+      if (last_beat_of_subband) begin
+        beat_subband <= beat_subband + 6'd1;
+      end
+      if (last_beat_of_subband && last_subband) begin
+        beat_kind <= BEAT_STATUS;
+      end
     end
     if (due && (presenting || promote)) begin
       waiting_slot <= due_slot;
@@ -687,7 +739,6 @@ module cov_unit
   // 0 of subband sb is first presented and COV0[sb + 1] at data beat 4, so each word
   // stays on the memory output while its four beats are presented. Write-backs win the
   // ports; one during a readout always comes after the readout's overrun.
-  logic writeback;
   logic readout_first;
   logic readout_cov0;
   logic readout_cov1;
@@ -697,21 +748,20 @@ module cov_unit
   logic cov1_enable;
   logic [5:0] cov0_address;
   logic [5:0] cov1_address;
-  logic memory_write;
 
-  assign writeback = writeback_read || writeback_write;
   assign readout_first = start_due || (cov_valid && beat_kind == BEAT_STATUS && waiting_valid);
   assign readout_cov0 = readout_first || (cov_valid && fresh && beat_kind == BEAT_DATA && beat_index == 3'd4 && !last_subband);
   assign readout_cov1 = cov_valid && fresh && beat_kind == BEAT_DATA && beat_index == 3'd0;
-  assign memory_write = writeback_write && reset_n;
-
-  assign cov0_enable = writeback || readout_cov0;
-  assign cov1_enable = writeback || readout_cov1;
+  assign cov0_enable = (writeback_capture && !symbol_first) || writeback_low || (readout_cov0 && !writeback_busy);
+  assign cov1_enable = writeback_read || writeback_high || (readout_cov1 && !writeback_busy);
 
   always_comb begin
-    if (writeback) begin
+    if (writeback_read || writeback_capture) begin
       cov0_address = subband_late;
       cov1_address = subband_late;
+    end else if (writeback_busy) begin
+      cov0_address = writeback_subband;
+      cov1_address = writeback_subband;
     end else begin
       cov0_address = readout_first ? 6'd0 : beat_subband + 6'd1;
       cov1_address = beat_subband;
@@ -735,18 +785,18 @@ module cov_unit
   sram_64x256 u_cov0 (
     .clk        (cov0_clock),
     .enable     (cov0_enable),
-    .write      (memory_write),
+    .write      (writeback_low && reset_n),
     .address    (cov0_address),
-    .write_data (cov0_write_data),
+    .write_data (write_data),
     .read_data  (cov0_read_data)
   );
 
   sram_64x256 u_cov1 (
     .clk        (cov1_clock),
     .enable     (cov1_enable),
-    .write      (memory_write),
+    .write      (writeback_high && reset_n),
     .address    (cov1_address),
-    .write_data (cov1_write_data),
+    .write_data (write_data),
     .read_data  (cov1_read_data)
   );
 

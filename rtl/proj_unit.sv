@@ -469,7 +469,6 @@ module proj_unit
     end else begin : g_no_high
       assign product_high[m] = 1'b0;
     end
-
   end
 
   // QUAD SUMS
@@ -562,13 +561,13 @@ module proj_unit
     end
   end
 
-  // LAYER LANES
-  // Lanes of inactive layers are not clocked; the output is masked with the tag instead.
-  logic [3:0] lane_layers;
+  // OUTPUT COMPONENTS
+  // Components of inactive layers are not clocked; the output is masked with the tag instead.
+  logic [3:0] output_layers;
 
   always_ff @(posedge unit_clock) begin
     if (tick[2]) begin
-      lane_layers <= array_layers;
+      output_layers <= array_layers;
     end
   end
 
@@ -576,8 +575,8 @@ module proj_unit
     localparam int DONE_CYCLE = (8 * k + 7) / MULTIPLIERS;
     localparam bit DONE_HIGH = k != product_of(DONE_CYCLE, 0) / 8;
 
-    logic lane_clock;
-    logic [CHAIN_W-1:0] lane;
+    logic component_clock;
+    logic [CHAIN_W-1:0] value;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [SUM_WIDTH-1:0] total;        // the low bits fall to the rounding
     /* verilator lint_on UNUSEDSIGNAL */
@@ -588,20 +587,20 @@ module proj_unit
       assign total = low_total;
     end
 
-    clock_gate u_lane_gate (
+    clock_gate u_component_gate (
       .clk         (clk),
-      .enable      ((phase_total[DONE_CYCLE] && lane_layers[k/2]) || !reset_n),
+      .enable      ((phase_total[DONE_CYCLE] && output_layers[k/2]) || !reset_n),
       .test_enable (scan_en),
-      .gated_clk   (lane_clock)
+      .gated_clk   (component_clock)
     );
 
     // The sum stays below 2**30 in magnitude, so round(., 8) always fits 24 bits and
     // saturation never acts.
-    always_ff @(posedge lane_clock) begin
-      lane <= total[SUM_WIDTH-1:PROJ_SHIFT];
+    always_ff @(posedge component_clock) begin
+      value <= total[SUM_WIDTH-1:PROJ_SHIFT];
     end
 
-    assign y_data[CHAIN_W*k +: CHAIN_W] = {CHAIN_W{y_tag.layers[k/2]}} & lane;
+    assign y_data[CHAIN_W*k +: CHAIN_W] = {CHAIN_W{y_tag.layers[k/2]}} & value;
   end
 
   // OUTPUT TAG

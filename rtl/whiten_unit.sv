@@ -164,7 +164,6 @@ module whiten_unit
   element_tag_t tag_stage;
   logic [191:0] y_stage;
   logic data_start;
-  logic [FOLD-1:0] phase_sum;            // products of slot c are registered
 
   clock_gate u_tag_gate (
     .clk         (clk),
@@ -191,8 +190,6 @@ module whiten_unit
       z_valid <= stage[STAGES-1];
     end
   end
-
-  assign phase_sum = tick[FOLD+1:2];
 
   // FACTOR MEMORY
   // A data element whose bank and subband differ from the factor register reads both FAC
@@ -305,20 +302,20 @@ module whiten_unit
   end
 
   // FACTOR REGISTER
-  logic stage_word_clock;
+  logic word0_clock;
   logic factor_clock;
-  logic [127:0] word0_stage;
+  logic [127:0] word0;
   logic [FACTOR_W*FIELDS-1:0] factor;
 
-  clock_gate u_stage_word_gate (
+  clock_gate u_word0_gate (
     .clk         (clk),
     .enable      (read_word1 || !reset_n),
     .test_enable (scan_en),
-    .gated_clk   (stage_word_clock)
+    .gated_clk   (word0_clock)
   );
 
-  always_ff @(posedge stage_word_clock) begin
-    word0_stage <= fac_read_data;
+  always_ff @(posedge word0_clock) begin
+    word0 <= fac_read_data;
   end
 
   clock_gate u_factor_gate (
@@ -329,7 +326,7 @@ module whiten_unit
   );
 
   always_ff @(posedge factor_clock) begin
-    factor <= {fac_read_data, word0_stage};
+    factor <= {fac_read_data, word0};
   end
 
   // ARRAY INPUTS
@@ -444,20 +441,28 @@ module whiten_unit
     );
 
     // ACCUMULATION
-    // A product that is not needed adds nothing.
+    // A product that is not needed adds nothing. The first flag is registered one cycle
+    // ahead to keep it off the adder path.
     logic sum_clock;
     logic [SUM_WIDTH-1:0] accumulator;
     logic first;
     logic [SUM_WIDTH-1:0] keep;
     logic [SUM_WIDTH-1:0] base;
 
-    assign first = |(phase_sum & FIRST_SLOTS);
+    always_ff @(posedge unit_clock) begin
+      if (!reset_n) begin
+        first <= 1'b0;
+      end else begin
+        first <= |(tick[FOLD:1] & FIRST_SLOTS);
+      end
+    end
+
     assign keep = {SUM_WIDTH{product_loaded}};
     assign base = first ? ROUND_HALF : accumulator;
 
     clock_gate u_sum_gate (
       .clk         (clk),
-      .enable      ((|phase_sum[SLOTS-1:0]) || !reset_n),
+      .enable      ((|tick[SLOTS+1:2]) || !reset_n),
       .test_enable (scan_en),
       .gated_clk   (sum_clock)
     );
@@ -469,40 +474,48 @@ module whiten_unit
     assign sum[m] = accumulator;
   end
 
-  // OUTPUT LANES
-  // Data lanes load as their component completes, from round(., 14) and saturation of the
-  // owner's sum. Reference-signal elements load y in cycle 7, after the previous element's
-  // last lane and before the next element's first.
+  // OUTPUT COMPONENTS
+  // A data element's component loads as it completes, from round(., 14) and saturation of
+  // the owner's sum. Reference-signal elements load y in cycle 7, after the previous
+  // element's last component and before the next element's first. Components of inactive
+  // layers are not clocked; the output is masked with the tag instead.
   logic rs_load;
+  logic [3:0] output_layers;
 
   assign rs_load = stage[5] && tag_stage.rs;
+
+  always_ff @(posedge unit_clock) begin
+    if (stage[4]) begin
+      output_layers <= tag_stage.layers;
+    end
+  end
 
   for (genvar k = 0; k < COMPONENTS; k++) begin : g_component
     localparam int OWNER = owner_of(k);
     localparam int LAST_SLOT = last_slot_of(k);
 
-    logic lane_clock;
+    logic component_clock;
     logic [SUM_WIDTH-WHITEN_SHIFT-1:0] rounded;
     logic overflow;
     logic [CHAIN_W-1:0] saturated;
-    logic [CHAIN_W-1:0] lane;
+    logic [CHAIN_W-1:0] value;
 
     assign rounded = sum[OWNER][SUM_WIDTH-1:WHITEN_SHIFT];
     assign overflow = rounded[SUM_WIDTH-WHITEN_SHIFT-1:CHAIN_W-1] != {(SUM_WIDTH-WHITEN_SHIFT-CHAIN_W+1){rounded[CHAIN_W-1]}};
     assign saturated = overflow ? {rounded[SUM_WIDTH-WHITEN_SHIFT-1], {(CHAIN_W-1){!rounded[SUM_WIDTH-WHITEN_SHIFT-1]}}} : rounded[CHAIN_W-1:0];
 
-    clock_gate u_lane_gate (
+    clock_gate u_component_gate (
       .clk         (clk),
-      .enable      (tick[LAST_SLOT+3] || rs_load || !reset_n),
+      .enable      (((tick[LAST_SLOT+3] || rs_load) && output_layers[k/2]) || !reset_n),
       .test_enable (scan_en),
-      .gated_clk   (lane_clock)
+      .gated_clk   (component_clock)
     );
 
-    always_ff @(posedge lane_clock) begin
-      lane <= rs_load ? y_stage[CHAIN_W*k +: CHAIN_W] : saturated;
+    always_ff @(posedge component_clock) begin
+      value <= rs_load ? y_stage[CHAIN_W*k +: CHAIN_W] : saturated;
     end
 
-    assign z_data[CHAIN_W*k +: CHAIN_W] = lane;
+    assign z_data[CHAIN_W*k +: CHAIN_W] = {CHAIN_W{z_tag.layers[k/2]}} & value;
   end
 
   // OUTPUT TAG
