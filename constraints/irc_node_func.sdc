@@ -18,11 +18,14 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # TEST CONTROLS
-# Scan is held off in function. The flow sets FLOW_SCAN_FREE to leave both free, so that shift paths and the
-# clock gates' test pins are timed and get hold repair there too.
+# Scan is held off in function. The flow sets FLOW_SCAN_FREE to leave both controls free, so that shift paths and
+# the clock gates' test pins get hold repair there too. They switch only with the clocks at the shift period, so
+# their own paths are then bounded by that period, across the ring crossing too.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
+} else {
+  set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
 }
 
 # PORT ELECTRICALS

@@ -6,7 +6,7 @@ foreach lib $libs {
   lappend liberty_args -liberty $lib
 }
 set dont_use_args {}
-foreach cell $::env(DONT_USE_CELLS) {
+foreach cell $::env(SYNTH_DONT_USE) {
   lappend dont_use_args -dont_use $cell
 }
 
@@ -26,7 +26,7 @@ delete t:\$print
 
 # Registers keep their RTL names through mapping, so the scan and equivalence steps can find them
 splitnets
-rename -wire
+yosys rename -wire
 opt -purge
 
 # MAPPING

@@ -35,3 +35,21 @@ reason = "scan flops are swapped and stitched on the placed database; the RTL ti
 # POWER
 [power]
 workload = "test=workload"
+
+# CLOCK BRANCH OF THE CHAIN OUTPUT
+[[timing.offset]]
+name = ["u_chain.chain_out_data_q*", "u_chain.chain_out_valid_q*"]
+reason = "chain_out is timed from the clock pin with 350 ps inside the block; its 49 registers hang on a short ungated branch at the east-edge clk pin, ahead of the balanced tree"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in shift the resets are plain inputs held inactive"

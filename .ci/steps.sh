@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# The CI checks, one step a line; prints one verdict a step and a closing count.
+set -u
+cd "$(dirname "$0")/.."
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@"; then
+    echo "STEP PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "STEP FAIL $name"
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+}
+
+# MODEL AND CASES
+step model python3 model/test_model.py
+step cases python3 model/generate_cases.py --check
+
+# FUNCTION: lock, design, bench, coverage and mutants
+step function signoff run signoff/irc_node.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function -j "$threads"
+
+# FOUR-STATE RESET
+step four_state checks/four_state/run.sh
+
+# FLOW THROUGH GLOBAL PLACEMENT, its checks and the floorplan targets
+step flow make ci-flow THREADS="$threads"
+
+# EARLY SIGN-OFF ON THE PLACED DATABASE
+step early signoff run signoff/irc_node.toml --early build/irc_node/4_2_scan.odb -j "$threads"
+
+# THE FLOORPLAN CHECK FAILS ON ITS BAD INPUT
+step floorplan_bad_input make check-floorplan-bad THREADS="$threads"
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

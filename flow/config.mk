@@ -1,0 +1,78 @@
+# PLATFORM
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR         = $(PLATFORM_DIR)/lef
+TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+VT_TAGS         = L R SL
+SC_LEFS         = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_NAMES     = fakeram_256x128 fakeram7_64x256
+MACRO_LEFS      = $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
+MACRO_LIBS      = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+lib_set = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS       = $(call lib_set,SS)
+FAST_LIBS       = $(call lib_set,FF)
+TYPICAL_LIBS    = $(call lib_set,TT)
+
+# The platform bars the x1p/xp cells. DFFHQx4 is added because it has no scan twin.
+DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# SYNTHESIS
+# Vt order: LVT first, as it gives the flops and tie cells; SLVT is kept for what ABC needs on critical paths
+SYNTH_LIBS      = $(call lib_set,SS)
+DFF_LIB         = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF* ICG*
+ABC_SCRIPT      = $(FLOW_HOME)/scripts/abc_speed.script
+ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+ABC_LOAD_IN_FF  = 3.898
+CLOCK_PERIOD_PS = 1000
+TIEHI_CELL_AND_PORT    = TIEHIx1_ASAP7_75t_L H
+TIELO_CELL_AND_PORT    = TIELOx1_ASAP7_75t_L L
+MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
+
+# FLOORPLAN
+CORE_UTILIZATION = 54
+CORE_ASPECT      = 1.2
+CORE_MARGIN      = 1.08
+SITE             = asap7sc7p5t
+MACRO_HALO       = 2.0
+MACRO_PIN_CHANNEL = 15
+SCAN_FLOP_MAP    = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+TAP_CELL         = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     = 25
+MACRO_ORIENTATIONS = R0 MY
+PIN_LAYER_HORIZONTAL = M4
+PIN_LAYER_VERTICAL   = M5
+PIN_SIDES        = west:chain_in_*,bcast_in_* east:chain_out_*,bcast_out_*,cov_*,clk south:ant_*,rec_* \
+                   north:ring_*,rst_n,scan_*
+SIGNAL_LAYERS    = M1 M2 M3 M4 M5 M6 M7
+POWER_LAYERS     = M8 M9
+
+# PLACEMENT
+PLACE_DENSITY    = 0.62
+SCAN_CORE_CHAINS = 8
+SCAN_CORE_CLOCK  = clk
+SCAN_RING_CLOCK  = ring_clk
+SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+CTS_ROOT_BUFFER  = BUFx12f_ASAP7_75t_L
+CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CHAIN_OUT_REGISTERS = u_chain.chain_out_*
+HOLD_SLACK_MARGIN = 10
+HOLD_MAX_BUFFER_PERCENT = 40
+
+# ROUTING
+MIN_ROUTING_LAYER       = M2
+MIN_CLOCK_ROUTING_LAYER = M4
+MAX_ROUTING_LAYER       = M7
+ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# FINISH
+# One set a Vt, since a filler must match the implant of its neighbours
+FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

@@ -1,0 +1,14 @@
+source flow/common.tcl
+load_design $build_dir/5_route.odb 1
+set_propagated_clock [all_clocks]
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# VIEWS
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v

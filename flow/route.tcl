@@ -1,0 +1,23 @@
+source flow/common.tcl
+load_design $build_dir/5_cts.odb 1
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7 (M1 carries the cell pins and rails, M8 and M9 the supply mesh)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route \
+  -congestion_iterations 30 \
+  -congestion_report_file $build_dir/5_route_congestion.rpt \
+  -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+write_db $build_dir/5_1_global_route.odb
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $build_dir/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+write_db $build_dir/5_route.odb
