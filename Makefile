@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish ci-flow check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
 all: finish
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -85,8 +85,8 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
 	@grep -h 'PDN_CHECK' $(LOG_DIR)/3_pdn.log
 
 # PLACEMENT
-PLACE_VARS = PLACE_DENSITY SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN DONT_USE_CELLS
-export PLACE_DENSITY SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN
+PLACE_VARS = PLACE_DENSITY PORT_REGISTER_INSET SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN DONT_USE_CELLS
+export PLACE_DENSITY PORT_REGISTER_INSET SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN
 $(STAMP_DIR)/global_place.sha: $(BUILD_DIR)/3_pdn.odb flow/common.tcl flow/global_place.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/common.tcl flow/global_place.tcl $(FUNC_SDC),$(PLACE_VARS))
 
@@ -120,7 +120,8 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 	@grep -h 'PLACE_REPORT\|CTS_REPORT' $(LOG_DIR)/5_cts.log
 
 # ROUTING
-ROUTE_VARS = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
+ROUTE_VARS = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_SLACK_MARGIN \
+  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT
 export $(ROUTE_VARS)
 $(STAMP_DIR)/route.sha: $(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC),$(ROUTE_VARS))
@@ -148,6 +149,14 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.tmp.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,$(LOG_DIR)/6_gds.log)
 	mv $(BUILD_DIR)/6_final.tmp.gds $@
+
+# STATIC DROP ESTIMATE
+# Vectorless, so it overstates power; sign-off judges the drop with the workload's activity
+IR_DATABASE ?= $(BUILD_DIR)/4_place.odb
+ir-drop: | $(IR_DATABASE)
+	IR_DATABASE=$(IR_DATABASE) SRAM_POWER_W=0.003 SUPPLY_VOLTAGE=0.63 \
+	  $(call run,$(OPENROAD_RUN) flow/ir_drop.tcl,$(LOG_DIR)/ir_drop.log)
+	@grep -h 'Net  \|Total power\|Worstcase IR\|Percentage' $(LOG_DIR)/ir_drop.log
 
 # CHECKS
 # CHECK_DB may name a later database, on which cells in the macro keep-outs are judged too
@@ -179,3 +188,21 @@ clean:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash .ci/steps.sh
+
+# HAND-OFF VIEWS
+.PHONY: views signoff
+views: $(BUILD_DIR)/6_final.gds
+	$(call run,$(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views.log)
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/irc_node.gds
+	cp constraints/irc_node_func.sdc constraints/irc_node_shift.sdc $(BUILD_DIR)/views/
+	@ls $(BUILD_DIR)/views
+
+# SIGN-OFF
+# The whole run from this checkout: every stage, the sign-off command and the project's own checks
+signoff: views
+	signoff run signoff/irc_node.toml -j $(THREADS)
+	checks/four_state/run.sh
+	checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v
+	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/utilization.py $(BUILD_DIR)/6_final.odb --max 70
+	checks/power_sim.sh $(BUILD_DIR)/6_final.v workload idle partial

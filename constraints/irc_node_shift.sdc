@@ -53,9 +53,10 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# ASYNCHRONOUS RESETS
-# With the synchronizers bypassed the reset pins reach the reset tree directly. They are static during shift,
-# so bound the wire to one core cycle as in function.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Static during shift, so no hold relation at the pin
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# RESETS
+# With the synchronizers bypassed the reset pins drive the reset trees directly. They are static during shift, so
+# each is timed as a plain input of its own domain.
+set_input_delay {*}$core_clock -max 4000 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]

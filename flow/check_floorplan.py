@@ -22,7 +22,8 @@ for line in text.splitlines():
     if match:
         settings[match.group(1)] = match.group(2).split("#")[0].strip()
 needed = ["CORE_UTILIZATION", "CORE_ASPECT", "MACRO_HALO", "MACRO_PIN_CHANNEL", "MACRO_ORIENTATIONS",
-          "PIN_SIDES", "SIGNAL_LAYERS", "POWER_LAYERS", "SCAN_CORE_CHAINS", "SCAN_CORE_CLOCK", "SCAN_RING_CLOCK"]
+          "PIN_SIDES", "SIGNAL_LAYERS", "POWER_LAYERS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+          "SCAN_CORE_CHAINS", "SCAN_CORE_CLOCK", "SCAN_RING_CLOCK"]
 missing = [name for name in needed if name not in settings]
 if missing:
     sys.exit(f"FAIL  settings file lacks {' '.join(missing)}")
@@ -154,6 +155,9 @@ for term in block.getBTerms():
 check(not wrong, f"port sides and layers ({len(wrong)} wrong{': ' + '; '.join(wrong[:5]) if wrong else ''})")
 
 # ROUTING LAYERS
+routing = {settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]}
+check(routing <= set(signal_layers),
+      f"router set to {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, within the signal layers")
 stray = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):

@@ -5,6 +5,9 @@ read_verilog $build_dir/1_synth.v
 link_design $::env(DESIGN)
 read_sdc $::env(FUNC_SDC)
 
+# Synthesis buffers on feed-throughs only. They go before sizing, so the start utilization counts what is placed.
+remove_buffers
+
 # CORE SIZE
 # Flops count at the area of their scan twin, since the swap follows at once and the start utilization
 # must hold for the scan netlist.
@@ -53,8 +56,5 @@ initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-
-# Synthesis buffers on feed-throughs only
-remove_buffers
 
 write_db $build_dir/2_1_init.odb

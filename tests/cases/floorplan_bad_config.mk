@@ -8,6 +8,8 @@ PIN_SIDES          = east:chain_in_*,bcast_in_* east:chain_out_*,bcast_out_*,cov
                      north:ring_*,rst_n,scan_*
 SIGNAL_LAYERS      = M1 M2 M3 M4 M5 M6 M7
 POWER_LAYERS       = M8 M9
+MIN_ROUTING_LAYER  = M2
+MAX_ROUTING_LAYER  = M7
 SCAN_CORE_CHAINS   = 8
 SCAN_CORE_CLOCK    = clk
 SCAN_RING_CLOCK    = ring_clk
