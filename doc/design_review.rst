@@ -174,6 +174,8 @@ Second review
        at SS than at FF, while the corners differ by about two.
      - medium
      - The minimum input delay is set for each corner from that corner's early
-       ``chain_out`` launch; hold buffers are sized at FF and their delay is
-       checked against the setup budget at SS.
-     - placed and sign-off timing on ``chain_in_*`` at SS and FF
+       ``chain_out`` launch (-200 ps at SS, -150 at TT, -100 at FF). Not yet
+       fixed in the layout: after the clock tree of 0e9ee74 the check reads
+       hold -148.4 ps with setup +6.8 ps at SS, and hold -60.2 ps at FF, so
+       the case still stands and is listed as open.
+     - ``checks/chain_in_window.tcl`` at SS and FF, one corner a session

@@ -407,8 +407,8 @@ Clock gating and operand isolation
 - Each multiplier reads only gated operand registers, so an idle multiplier's
   inputs hold still. Layer lanes that the mask turns off are gated.
 - Configuration registers load only on APPLY.
-- Always-on logic (valid flops, counters, ``sym_ctrl``, the ring domain) uses LVT
-  cells only.
+- Always-on logic (valid flops, counters, ``sym_ctrl``, the ring domain) uses no
+  SLVT cells, to keep the idle leakage down.
 - The clock gates' test enable is ``scan_en``.
 
 Scan
@@ -418,3 +418,72 @@ Full scan in mode ``shift``: both clocks at 10 ns, eight chains on ``clk`` and
 one on ``ring_clk``, ports ``scan_in[8:0]`` and ``scan_out[8:0]``. In
 ``scan_mode`` the reset synchronizers are bypassed; their four flops are not on
 the chains, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist: the core area is the
+standard-cell area plus the five macros, divided by the starting utilization of
+54%, at an aspect ratio of 1.2:1. The synthesis buffers that the floorplan
+removes are left out, and flops count at the area of their scan twins. For the
+netlist of commit 0e9ee74 this is (9,456 + 7,326) um2 / 0.54 = 31,078 um2, a
+core of 193.1 x 160.9 um inside a die of 195.3 x 163.1 um, and 54.4% at global
+placement. The floorplan script recomputes it from every synthesis.
+
+The macros follow the data flow. PRJ, FAC and SMP stand along the north edge,
+flush with it, from west to east, mirrored (MY) so that their pins face east
+into the logic that reads them: the coefficient register and projection array
+east of PRJ, the factor register and whitening array east of FAC, the sample
+interface east of SMP. COV0 and COV1 are stacked against the east edge in R0,
+pins facing west toward the covariance unit. The channels east of PRJ, FAC and
+SMP are 30 to 45 um wide, which leaves the required 15 um of rows at each pin
+edge and room for the interface registers and hold buffers. The contribution
+buffer, the chain adder and the broadcast pipe fill the southern half, between
+the west and east pin groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``chain_in_*``, ``bcast_in_*``
+     - west
+     - below PRJ, 3 to 48 um from the south edge
+   * - ``chain_out_*``, ``bcast_out_*``, ``cov_*``, ``clk``
+     - east
+     - below COV1, 3 to 48 um; ``clk`` beside the ``chain_out`` pins
+   * - ``ant_*``, ``rec_*``
+     - south
+     - spread over the edge
+   * - ``ring_*``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+     - north
+     - in the channels between the SRAMs
+
+Signals use M1 to M7; the power grid uses M1 and M2 rails and a mesh on M8 and
+M9, whose M9 straps are the block's supply pins.
+
+Clocking and budgets
+--------------------
+
+``clk`` enters on the east edge. The 49 ``chain_out`` registers are clocked
+from a short ungated branch at the pin, ahead of the balanced tree, because
+``chain_out`` is timed from the clock pin and only 350 ps of its 1 ns remain
+inside the block: clock insertion, the register's clock-to-output (about 70 ps
+at SS), the output buffer into 10 fF (about 70 ps) and 30 ps of uncertainty,
+all with 5% derating, leave about 170 ps for insertion, against 250 to 350 ps
+for the balanced tree.
+
+The upstream node's early branch makes ``chain_in`` arrive ahead of the mean
+clock edge: by about 200 ps at SS, 150 ps at TT and 100 ps at FF, since both
+insertions shrink at the faster corners. The minimum input delay of
+``chain_in_*`` is set for each corner accordingly, and hold is repaired at FF
+against it; the hold buffers' delay at SS stays within the 350 ps that remain
+for setup.
+
+Every other port is timed against the mean clock arrival at the registers:
+450 ps outside for ``ant_*`` and ``rec_*``, 500 ps for the broadcast, 400 ps
+for ``cov_*`` and 8 ns for the ring. The SRAM views are typical only and take a
+10% derate. The two clocks are asynchronous; every path between them passes
+the request and acknowledge handshake or a two-flop synchronizer and is bounded
+to one core cycle. The resets are bounded the same way.

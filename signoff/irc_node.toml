@@ -35,6 +35,8 @@ reason = "scan flops are swapped and stitched on the placed database; the RTL ti
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # CLOCK BRANCH OF THE CHAIN OUTPUT
 [[timing.offset]]
@@ -53,3 +55,20 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in shift the resets are plain inputs held inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.command_ack", "u_cfg_cdc.command_request", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_request"]
+reason = "four-phase request and acknowledge of the configuration crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.payload", "u_cfg_cdc.payload_kind"]
+to = ["u_cfg_cdc.u_core_payload.q"]
+reason = "command word held stable from the request until the acknowledge; the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.u_status_held.q"]
+to = ["u_cfg_cdc.u_ring_status.q"]
+reason = "status snapshot held stable from the request until the acknowledge; the ring side copies it on the synchronized request"

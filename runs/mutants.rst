@@ -1,0 +1,61 @@
+Bench, coverage and mutants
+===========================
+
+``signoff run signoff/irc_node.toml --only lock,design,bench,coverage,mutants``
+on the RTL of commit 0e9ee74 with the twelve bench runs.
+
+::
+
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 54 s
+    PASS  mutants      2 of 2 items passed, 303 s
+    figures: bench_power_window_start_ns=7641 bench_power_window_end_ns=15993 bench_cycles_per_element=8
+
+The general draw caught 27 of 30 (26 needed) and the control draw 17 of 20 (14
+needed). The first draw, on the eleven runs of commit 6685308, caught 22 of 30:
+no run used slot numbers of 64 or more, more than 16 PRBs or 32 subbands, a
+full SMP or descriptor FIFO, or elements after a slot's last symbol. The
+``stress`` run and wider ranges in ``apply``, ``random1`` and ``random2`` were
+written for those, and every one of those survivors is now caught.
+
+Survivors
+---------
+
+Six mutants survive. Each makes a clock gate or a load enable more open, or
+keeps a gate from opening in reset for registers that are always reloaded
+before use. None changes a value at the ports in any run, and we found no
+port-level test that could show them; they change power only. They stay
+listed here as a known weakness of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Why the ports do not show it
+   * - all
+     - ``chain_unit.sv:194`` ``delay_rs`` stuck at 1 in the tail-sum load
+     - the sum registers load more often, but are read only with ``sum_valid``,
+       when they hold the same data
+   * - all
+     - ``whiten_unit.sv:465`` reset term of a lane's sum gate stuck at 1
+     - the gate is always open; outside the multiply phase no new product is
+       fed in, so the accumulator keeps its value
+   * - all
+     - ``whiten_unit.sv:375`` reset of ``operand_loaded`` in lane 0 lost
+     - the flag only opens the product register's gate a cycle later; the
+       products are recomputed from new operands before any is used
+   * - control
+     - ``proj_unit.sv:421`` product gate not opened in reset
+     - the product registers have no reset and are always reloaded before use
+   * - control
+     - ``cov_unit.sv:188`` ``fresh`` inverted in the unit's busy term
+     - busy only opens the unit gate: inverted, it opens the gate while idle,
+       and while ``fresh`` is set ``cov_valid`` holds busy high anyway
+   * - control
+     - ``cov_unit.sv:358`` operand gate not opened in reset
+     - as for the projection's product gate
+
+The four-state reset check (``checks/four_state``) does catch a gate that is
+not forced open in reset where the registers behind it have a reset: its bad
+input is exactly that change in ``cov_unit``.

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a flow run that decided something. Timing is at SS with 5% derates and
+30 ps setup uncertainty, from the flow's own report at that stage (placement
+parasitics before global route). Hold is at FF with 8 ps. Cell area is the
+standard cells alone; the five macros add 7,326 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - `FOLD trial <fold-trial.rst>`_
+     - 6685308
+     - synthesis, FOLD 7 to 10
+     - not timed
+     -
+     -
+     -
+     -
+     - 77,014 at FOLD 8
+     -
+   * - `First placement <first-placement.rst>`_
+     - 5fbc478, edited
+     - placement repair, stopped
+     - -1,235
+     - -6,531,339
+     - -45
+     -
+     -
+     - 81,207
+     - 11,709
+   * - `Placement <placement.rst>`_
+     - 0e9ee74
+     - detailed placement
+     - -42.6
+     - -4,794
+     - -47.2
+     -
+     -
+     - 64,955
+     - 10,195
+   * - `Placement <placement.rst>`_, clock tree
+     - 0e9ee74
+     - clock tree, hold repair
+     - -45.8
+     - -9,267
+     - -63.7
+     -
+     -
+     - 78,390
+     - 11,534
+   * - `Placement <placement.rst>`_, global route
+     - 0e9ee74
+     - global route
+     - -119.5
+     - -31,992
+     - -68.5
+     - 0
+     -
+     - 78,390
+     -
+   * - `Start utilization <start-utilization.rst>`_
+     - 0e9ee74
+     - global placement, CI flow
+     - not timed
+     -
+     -
+     -
+     -
+     - 62,050
+     - 9,570
