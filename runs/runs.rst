@@ -79,3 +79,13 @@ standard cells alone; the five macros add 7,326 um2.
      -
      - 62,050
      - 9,570
+   * - `Power ratios <power.rst>`_
+     - 0e9ee74
+     - clock tree, power at TT
+     -
+     -
+     -
+     -
+     -
+     - 78,390
+     - 11,534

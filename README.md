@@ -34,8 +34,8 @@ Figures name their run; the commit is that of the RTL.
 | Macro area | at least 7,300 um2 | 7,325.6 um2 | `runs/placement.rst`, 0e9ee74 |
 | SLVT share | at most 32% of cells | 6.7% of placed cells (LVT 22.1%, RVT 71.2%) | `checks/slvt_share.py` on the placed database, 0e9ee74 |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Idle power | at most 15% of full load | 3.6%, estimate | `checks/power_ratio.py` on the first placed netlist, no clock tree, placement parasitics |
-| Partial-load power | at most 45% of full load | 29.0%, estimate | as above |
+| Idle power | at most 15% of full load | 11.6%, estimate (2.00 of 17.32 mW) | `runs/power.rst`: clock-tree database of 0e9ee74, TT, placement parasitics |
+| Partial-load power | at most 45% of full load | 34.9%, estimate (6.04 mW) | as above |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `runs/mutants.rst`, 0e9ee74 |
 | Coverage | 90% of lines and branches | passes | `runs/mutants.rst`, 0e9ee74 |
 | Block sign-off | SIGNOFF PASS | not run whole yet | `signoff/pending` |
