@@ -200,7 +200,7 @@ views: $(BUILD_DIR)/6_final.gds
 # SIGN-OFF
 # The whole run from this checkout: every stage, the sign-off command and the project's own checks
 signoff: views
-	signoff run signoff/irc_node.toml -j $(THREADS)
+	env -u FLOW_SCAN_FREE signoff run signoff/irc_node.toml -j $(THREADS)
 	checks/four_state/run.sh
 	checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v
 	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb

@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
+
+# The sign-off runs read the SDC as sign-off does, without the flow's own setting
+unset FLOW_SCAN_FREE
 passed=0
 failed=0
 failures=""
