@@ -32,7 +32,7 @@ view.set_config("text-visible", "false")
 view.zoom_fit()
 
 # SHOW ONLY OUTLINES, MACROS AND UPPER METAL
-shown = ("OUTLINE", "M4", "M5", "M6", "M7", "M8", "M9", "boundary", "prBoundary")
+shown = tuple(os.environ.get("PICTURE_LAYERS", "OUTLINE M4 M5 M6 M7 M8 M9 boundary prBoundary").split())
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()

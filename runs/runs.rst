@@ -89,3 +89,13 @@ standard cells alone; the five macros add 7,326 um2.
      -
      - 78,390
      - 11,534
+   * - `First full pass <first-pass.rst>`_
+     - 0e9ee74
+     - detailed route, GDS, whole sign-off
+     - -94.7
+     -
+     - -234.5
+     - 0
+     - 53 (M6.W.2)
+     - 74,449
+     - 11,419

@@ -15,9 +15,11 @@ factor broadcast by the root and adds the result into the chain. It runs at
 The placed database of commit 0e9ee74 (`runs/placement.rst`).
 
 The design is **not signed off**. The RTL, the bit-exact model and the bench are
-complete and pass, with coverage and mutants, and the flow reaches global route
-with no overflow; the first full pass to GDS and the whole sign-off run have not
-been made yet. Every open item stands in `signoff/pending`.
+complete and pass, with coverage and mutants. A first full pass reached a routed
+GDS with no router violation, and the whole sign-off run on it failed on setup
+and hold, slew, one DRC rule and the RTL comparison of the covariance readout
+(`runs/first-pass.rst`). The RTL is not frozen. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -25,20 +27,21 @@ Figures name their run; the commit is that of the RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | -42.6 ps placed, -45.8 ps after the tree, -119.5 ps at global route | `runs/placement.rst`, 0e9ee74 |
-| Hold at FF | 0 ps, 8 ps uncertainty | -63.7 ps after the tree, -68.5 ps at global route | `runs/placement.rst`, 0e9ee74 |
+| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | -42.6 ps placed; -94.7 ps routed, at sign-off | `runs/placement.rst`, `runs/first-pass.rst`, 0e9ee74 |
+| Hold at SS and FF | 0 ps, 8 ps uncertainty | -156.7 ps at SS and -83.3 ps at FF on `chain_in`, routed, at sign-off | `runs/first-pass.rst`, 0e9ee74 |
 | Throughput | at most 10.9 cycles per element | 8.000 (workload run) | `runs/mutants.rst`, 0e9ee74 |
 | Chain and broadcast latency | 4 and 3 cycles | 4 and 3 in every bench run | `runs/mutants.rst`, 0e9ee74 |
-| Placed cells | about 50,000 | 64,955 placed, 78,390 after the tree | `runs/placement.rst`, 0e9ee74 |
+| Placed cells | about 50,000 | 64,955 placed, 74,449 routed | `runs/placement.rst`, `runs/first-pass.rst`, 0e9ee74 |
 | Outline | 1.2:1, 54% starting utilization | 193.1 x 160.9 um core (1.200), 54.4% at global placement | CI flow through global placement, 0e9ee74 (`runs/placement.rst` ran with the earlier sizing: 195.0 x 162.5 um, 53.3%) |
 | Macro area | at least 7,300 um2 | 7,325.6 um2 | `runs/placement.rst`, 0e9ee74 |
 | SLVT share | at most 32% of cells | 6.7% of placed cells (LVT 22.1%, RVT 71.2%) | `checks/slvt_share.py` on the placed database, 0e9ee74 |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Static IR drop | at most 3% per rail | 1.78% (12.4 mV), with 3 mW a SRAM | `runs/first-pass.rst`, sign-off `ir`, 0e9ee74 |
 | Idle power | at most 15% of full load | 11.6%, estimate (2.00 of 17.32 mW) | `runs/power.rst`: clock-tree database of 0e9ee74, TT, placement parasitics |
 | Partial-load power | at most 45% of full load | 34.9%, estimate (6.04 mW) | as above |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `runs/mutants.rst`, 0e9ee74 |
 | Coverage | 90% of lines and branches | passes | `runs/mutants.rst`, 0e9ee74 |
-| Block sign-off | SIGNOFF PASS | not run whole yet | `signoff/pending` |
+| DRC, LVS, routing | no marker beyond a stock block's | LVS and routing pass; DRC 53 markers of M6.W.2 | `runs/first-pass.rst`, 0e9ee74 |
+| Block sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first full pass; open items in `signoff/pending` | `runs/first-pass.rst`, 0e9ee74 |
 
 The runs are listed in `runs/runs.rst`. The FOLD trial (`runs/fold-trial.rst`)
 kept FOLD = 8, the smallest netlist of the four values allowed.
