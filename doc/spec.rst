@@ -402,8 +402,12 @@ Clock gating and operand isolation
 
 - One gate for each unit, enabled from a register one cycle ahead, and one for
   each SRAM clock pin.
-- Data registers of ``ant_*``, ``rec_*``, ``chain_in`` and ``bcast_in`` sit
-  behind gates enabled by the port's own valid. Only the valid flops run always.
+- Data registers of ``ant_*``, ``rec_*`` and ``bcast_in`` sit behind gates
+  enabled by the port's own valid. The ``chain_in`` data register runs always,
+  because a gate enabled by ``chain_in_valid`` leaves no room for the hold
+  buffers that the early upstream launch needs (see Clocking and budgets). The
+  upstream output register holds its value between beats, so it toggles only
+  with traffic.
 - Each multiplier reads only gated operand registers, so an idle multiplier's
   inputs hold still. Layer lanes that the mask turns off are gated.
 - Configuration registers load only on APPLY.
@@ -477,9 +481,11 @@ for the balanced tree.
 The upstream node's early branch makes ``chain_in`` arrive ahead of the mean
 clock edge: by about 200 ps at SS, 150 ps at TT and 100 ps at FF, since both
 insertions shrink at the faster corners. The minimum input delay of
-``chain_in_*`` is set for each corner accordingly, and hold is repaired at FF
-against it; the hold buffers' delay at SS stays within the 350 ps that remain
-for setup.
+``chain_in_*`` is set for each corner accordingly. The flow repairs hold with
+both corners loaded against the FF figure, and once more, in its detailed-route
+session, with the slow corner alone against the SS figure. The hold buffers'
+delay at SS must stay within the 350 ps that remain for setup, which leaves a
+window of about 80 ps at SS for the input path.
 
 Every other port is timed against the mean clock arrival at the registers:
 450 ps outside for ``ant_*`` and ``rec_*``, 500 ps for the broadcast, 400 ps

@@ -59,17 +59,12 @@ module chain_unit
     end
   end
 
-  gated_register #(
-    .WIDTH      (48),
-    .RESETTABLE (1'b0)
-  ) u_input_data (
-    .clk     (clk),
-    .reset_n (reset_n),
-    .scan_en (scan_en),
-    .load    (chain_in_valid),
-    .d       (chain_in_data),
-    .q       (input_data)
-  );
+  // The data register takes the port every cycle. A clock gate enabled by chain_in_valid leaves no room
+  // for the hold buffers that the upstream node's early launch needs, and the upstream output register
+  // holds its value between beats, so the register toggles only with traffic.
+  always_ff @(posedge clk) begin
+    input_data <= chain_in_data;
+  end
 
   // UNIT CLOCK
   logic unit_clk;
