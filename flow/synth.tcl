@@ -19,8 +19,10 @@ setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
 # COARSE
-synth -flatten -run :fine -noabc
-synth -top $::env(DESIGN) -run fine: -noabc
+# State registers keep their RTL encoding, so sign-off can pair every register with the RTL's. Adders take
+# the Han-Carlson prefix carry instead of a ripple, since 24- to 34-bit sums sit in single cycles.
+synth -flatten -nofsm -run :fine -noabc
+synth -top $::env(DESIGN) -nofsm -run fine: -noabc -extra-map +/choices/han-carlson.v
 chformal -remove
 delete t:\$print
 
