@@ -35,13 +35,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
+.PHONY: all synth floorplan pdn place cts global-route route finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
 all: finish
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
+global-route: $(BUILD_DIR)/5_1_global_route.odb
 route: $(BUILD_DIR)/5_route.odb
 finish: $(BUILD_DIR)/6_final.gds
 
@@ -85,8 +86,8 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
 	@grep -h 'PDN_CHECK' $(LOG_DIR)/3_pdn.log
 
 # PLACEMENT
-PLACE_VARS = PLACE_DENSITY PORT_REGISTER_INSET SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN DONT_USE_CELLS
-export PLACE_DENSITY PORT_REGISTER_INSET SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN
+PLACE_VARS = PLACE_DENSITY PORT_REGISTER_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN DONT_USE_CELLS
+export PLACE_DENSITY PORT_REGISTER_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN
 $(STAMP_DIR)/global_place.sha: $(BUILD_DIR)/3_pdn.odb flow/common.tcl flow/global_place.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/common.tcl flow/global_place.tcl $(FUNC_SDC),$(PLACE_VARS))
 
@@ -121,14 +122,22 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 
 # ROUTING
 ROUTE_VARS = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT
+  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SLEW_MARGIN CAP_MARGIN
 export $(ROUTE_VARS)
-$(STAMP_DIR)/route.sha: $(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) FORCE
+$(STAMP_DIR)/global_route.sha: $(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC),$(ROUTE_VARS))
 
-$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
-	$(call run,$(OPENROAD_RUN) flow/route.tcl,$(LOG_DIR)/5_route.log)
-	@grep -h 'PLACE_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_route.log | tail -3
+$(BUILD_DIR)/5_1_global_route.odb: $(STAMP_DIR)/global_route.sha
+	$(call run,$(OPENROAD_RUN) flow/route.tcl,$(LOG_DIR)/5_1_global_route.log)
+	@grep -h 'PLACE_REPORT' $(LOG_DIR)/5_1_global_route.log
+
+# The detailed route session loads the slow corner alone for the chain_in hold repair
+$(STAMP_DIR)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl $(FUNC_SDC),$(ROUTE_VARS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail_route.sha
+	$(call run,FLOW_CORNERS=slow SIGNOFF_ROLE=slow $(OPENROAD_RUN) flow/detail_route.tcl,$(LOG_DIR)/5_2_detail_route.log)
+	@grep -h 'PLACE_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_2_detail_route.log | tail -3
 
 # FINISH
 export FILL_CELLS
@@ -192,7 +201,8 @@ ci:
 # HAND-OFF VIEWS
 .PHONY: views signoff
 views: $(BUILD_DIR)/6_final.gds
-	$(call run,$(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views.log)
+	$(call run,FLOW_CORNERS=slow $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_slow.log)
+	$(call run,FLOW_CORNERS=fast $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_fast.log)
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/irc_node.gds
 	cp constraints/irc_node_func.sdc constraints/irc_node_shift.sdc $(BUILD_DIR)/views/
 	@ls $(BUILD_DIR)/views

@@ -52,7 +52,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports {cov_data cov_valid}]
 # CHAIN
 # The upstream node launches chain_out from a short branch (about 110 ps at SS) while our mean register
 # sits near 310 ps, so its data may arrive up to 200 ps ahead of our mean edge. Both insertions roughly halve
-# at FF and the lead with them. The flow loads both corners in one session and so takes the fast figure.
+# at FF and the lead with them. The flow's sessions with both corners loaded take the fast figure, and its
+# detailed-route session loads the slow corner alone and repairs hold against the slow figure.
 if {[info exists ::SIGNOFF_ROLE]} {
   set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -93,11 +94,14 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_* scan_out[8]}]
 
 # CLOCK CROSSINGS
 # The two clocks are asynchronous. Every path between them goes through the request/acknowledge handshake or a
-# two-flop synchronizer, so only the skew between bits of a crossing word matters. Bound it to one core cycle.
+# two-flop synchronizer, so only the skew between bits of a crossing word matters. It is bound to one core cycle.
+# Handshake request, payload and synchronizer inputs from the ring
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Handshake acknowledge, status and synchronizer inputs from the core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# No hold relation exists between asynchronous clocks
+# No hold relation from the ring clock to the core clock
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# No hold relation from the core clock to the ring clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ASYNCHRONOUS RESETS

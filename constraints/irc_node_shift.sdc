@@ -18,7 +18,7 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # TEST CONTROLS
-# Shift: every scan flop takes its scan input, clock gates are open and the reset synchronizers are bypassed
+# In shift every scan flop takes its scan input, the clock gates are open and the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -54,9 +54,17 @@ set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # RESETS
-# With the synchronizers bypassed the reset pins drive the reset trees directly. They are static during shift, so
-# each is timed as a plain input of its own domain.
-set_input_delay {*}$core_clock -max 4000 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock -max 4000 [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+# The tester holds both resets inactive while it shifts, so neither pin switches in this mode
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# Both clocks come from the tester with no defined phase between them, so each crossing keeps its functional
+# bound of one core cycle and has no hold relation.
+# Handshake request, payload and synchronizer inputs from the ring
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Handshake acknowledge, status and synchronizer inputs from the core
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# No hold relation from the ring clock to the core clock
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# No hold relation from the core clock to the ring clock
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

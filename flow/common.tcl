@@ -3,12 +3,17 @@ set build_dir $::env(BUILD_DIR)
 
 # LIBRARIES
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
+# Both corners by default; a stage that needs one corner's constraints alone sets FLOW_CORNERS
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  set corner_libs [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+  foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 proc read_physical {} {

@@ -13,32 +13,43 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # CHAIN OUTPUT BRANCH
-# The chain_out registers time against the clock pin, so they leave the balanced tree for one buffer fed
-# straight from the root net beside the clk port.
-set chain_registers [get_cells -filter "ref_name =~ SDFH*" $::env(CHAIN_OUT_REGISTERS)]
-set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+# The chain_out registers time against the clock pin, so they leave the balanced tree for short branches fed
+# straight from the root net beside the clk port. Two buffers, each under half of the registers sorted by
+# height, keep the clock slew at the far registers under the limit.
 set block [ord::get_db_block]
-set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] chain_out_clock_buffer]
-set branch_net [odb::dbNet_create $block chain_out_clock]
-$branch_net setSigType CLOCK
-[$branch_buffer findITerm A] connect $root_net
-[$branch_buffer findITerm Y] connect $branch_net
-set x 0
-set y 0
-set leaf_nets {}
-foreach register $chain_registers {
+set root_net [[$block findBTerm clk] getNet]
+set branch_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set chain_registers {}
+foreach register [get_cells -filter "ref_name =~ SDFH*" $::env(CHAIN_OUT_REGISTERS)] {
   set inst [sta::sta_to_db_inst $register]
-  set term [$inst findITerm CLK]
-  lappend leaf_nets [$term getNet]
-  $term disconnect
-  $term connect $branch_net
-  set location [$inst getLocation]
-  set x [expr {$x + [lindex $location 0]}]
-  set y [expr {$y + [lindex $location 1]}]
+  lappend chain_registers [list $inst [lindex [$inst getLocation] 1]]
 }
+set chain_registers [lsort -real -index 1 $chain_registers]
 set count [llength $chain_registers]
-$branch_buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-$branch_buffer setPlacementStatus PLACED
+set half [expr {($count + 1) / 2}]
+set leaf_nets {}
+foreach branch {0 1} {
+  set group [lrange $chain_registers [expr {$branch * $half}] [expr {$branch * $half + $half - 1}]]
+  set branch_buffer [odb::dbInst_create $block $branch_master chain_out_clock_buffer_$branch]
+  set branch_net [odb::dbNet_create $block chain_out_clock_$branch]
+  $branch_net setSigType CLOCK
+  [$branch_buffer findITerm A] connect $root_net
+  [$branch_buffer findITerm Y] connect $branch_net
+  set x 0
+  set y 0
+  foreach entry $group {
+    set inst [lindex $entry 0]
+    set term [$inst findITerm CLK]
+    lappend leaf_nets [$term getNet]
+    $term disconnect
+    $term connect $branch_net
+    set location [$inst getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  $branch_buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+  $branch_buffer setPlacementStatus PLACED
+}
 
 # Tree buffers left with no load are removed, back toward the root
 set removed 0
@@ -62,7 +73,7 @@ while {[llength $leaf_nets]} {
   }
   incr removed
 }
-puts "CTS_REPORT chain_out branch: $count registers, $removed idle tree buffers removed"
+puts "CTS_REPORT chain_out branches: $count registers on two buffers, $removed idle tree buffers removed"
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with the tree's mean arrival

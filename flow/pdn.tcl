@@ -18,8 +18,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Default via arrays break the V6 and V7 spacing of 45 nm and the V8 spacing of 57 nm
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# Default via arrays break the V6 and V7 spacing of 45 nm and the V8 spacing of 57 nm. A stack from M5 to M8
+# leaves an M6 pad as tall as its via array, and M6 may be at most 640 nm wide, so the arrays keep to 7 rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
@@ -28,7 +29,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 
 pdngen
 

@@ -8,7 +8,8 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 report_stage stitched
-repair_design
+# Routed parasitics raise the slews that placement estimates, so repair keeps a fifth of the limits in hand
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 report_stage repaired_design
 

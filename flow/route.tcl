@@ -17,18 +17,13 @@ report_stage global_route
 # REPAIR ON GLOBAL ROUTES
 # The routed clock and signal wires replace the placement estimates, so slack is repaired once more
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repaired.rpt
+# The incremental router stops on any overflow that the new buffers leave; it is reported and left to the
+# detailed router instead
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage repaired_route
 write_db $build_dir/5_1_global_route.odb
-
-# DETAILED ROUTE
-detailed_route \
-  -output_drc $build_dir/5_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-write_db $build_dir/5_route.odb
