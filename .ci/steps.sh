@@ -32,6 +32,10 @@ step cases python3 model/generate_cases.py --check
 step function signoff run signoff/irc_node.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j "$threads"
 
+# CLOCK-GATE RULES
+# The bench with the gate monitor bound in, which sign-off's bench cannot carry since it probes inside the design
+step gate_rules tb/run_local.sh
+
 # FOUR-STATE RESET
 step four_state checks/four_state/run.sh
 

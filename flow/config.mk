@@ -64,8 +64,12 @@ SCAN_RING_CLOCK  = ring_clk
 SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
-CTS_ROOT_BUFFER  = BUFx12f_ASAP7_75t_L
-CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# SLVT clock buffers and clock gates clustered 16 to a group within 60 um cut the mean insertion at SS from
+# about 510 to 350 ps in the flow's estimate, which the chain_in hold window needs
+CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_GATE_CLUSTER_SIZE = 16
+CTS_GATE_CLUSTER_DIAMETER = 60
 CHAIN_OUT_REGISTERS = u_chain.chain_out_*
 HOLD_SLACK_MARGIN = 25
 HOLD_MAX_BUFFER_PERCENT = 40

@@ -3,12 +3,17 @@ load_design $build_dir/4_place.odb
 
 # CLOCK TREE
 # Clock wires are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um average, so the tree
-# builder does not over-buffer; LVT buffers come first in the list as the first Vt.
+# builder does not over-buffer. The tree builder takes the clock gates as macro sinks. Their own subtrees
+# are left out of the top tree's balance, since balancing against them added chains of up to 15 delay
+# buffers ahead of every ungated register.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+  -no_insertion_delay \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 

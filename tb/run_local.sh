@@ -17,7 +17,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique \
   --top-module irc_node_tb --Mdir $folder/obj -o irc_node_tb \
-  $files tb/models/*.v tb/irc_node_tb.sv > $folder/build.log 2>&1 || { grep -m5 '%Error' $folder/build.log; exit 1; }
+  $files tb/models/*.v tb/irc_node_tb.sv tb/gate_checks.sv > $folder/build.log 2>&1 || { grep -m5 '%Error' $folder/build.log; exit 1; }
 
 # RUNS
 status=0
