@@ -340,7 +340,10 @@ side of the crossing. The core keeps running on its active and pending sets.
 Clock gates are forced open while their domain's reset tree holds reset, so
 gated flops are reset too. The reset that forces them and closes ports comes
 from a register of the domain, never from the asynchronous pin directly. SRAM
-clock gates are not forced open, and SRAM writes are blocked during reset.
+clock gates are not forced open, and SRAM writes are blocked during reset. The
+gate of the crossing's command payload is not forced open either. The payload
+has no reset and keeps its value through a ring reset, so a request that the
+core has already seen keeps its data until the core has taken it.
 
 Units and pipeline
 ------------------
@@ -477,6 +480,19 @@ inside the block: clock insertion, the register's clock-to-output (about 70 ps
 at SS), the output buffer into 10 fF (about 70 ps) and 30 ps of uncertainty,
 all with 5% derating, leave about 170 ps for insertion, against 250 to 350 ps
 for the balanced tree.
+
+The balanced tree is built by the flow from a BUFx16f root buffer at the pin,
+with SLVT buffers and clock wires estimated on M5. The unit, lane and SRAM
+gates are sinks of the top tree. Their own subtrees are not balanced against
+the ungated registers, because doing so put chains of up to 15 delay buffers
+ahead of every ungated register and raised the mean insertion at SS from about
+350 to 510 ps. The hold buffers that the remaining skew needs are cheaper than
+the insertion, since every picosecond of insertion costs the ``chain_in``
+window about 0.1 ps through the 5% derate on both clock paths.
+
+The ``chain_out`` registers hang on two buffers of their own, each under the
+registers of one half of the pin group, so that the clock slew at the far
+registers stays under the 60 ps limit.
 
 The upstream node's early branch makes ``chain_in`` arrive ahead of the mean
 clock edge: by about 200 ps at SS, 150 ps at TT and 100 ps at FF, since both

@@ -34,7 +34,7 @@ listed here as a known weakness of the bench.
      - Mutant
      - Why the ports do not show it
    * - all
-     - ``chain_unit.sv:194`` ``delay_rs`` stuck at 1 in the tail-sum load
+     - ``chain_unit.sv:189`` ``delay_rs`` stuck at 1 in the tail-sum load
      - the sum registers load more often, but are read only with ``sum_valid``,
        when they hold the same data
    * - all
@@ -59,3 +59,50 @@ listed here as a known weakness of the bench.
 The four-state reset check (``checks/four_state``) does catch a gate that is
 not forced open in reset where the registers behind it have a reset: its bad
 input is exactly that change in ``cov_unit``.
+
+Clock-gate monitor
+------------------
+
+Sign-off's bench may not reach inside the design, and its mutants and gate-level
+runs compile the bench against a flat netlist in which only the clock gates keep
+their names. So the better tests for these six stand in a monitor of our own,
+``tb/gate_checks.sv``, bound into every ``clock_gate`` and into the bench by
+``tb/run_local.sh`` and the CI step ``gate_rules``. It checks four rules, each
+through the bench's own error report:
+
+- every gate is enabled while its domain's reset tree holds reset, except the
+  five SRAM gates and the crossing's payload gate, which stays shut through a
+  ring reset so that a request the core has seen keeps its data
+- in the idle run's power window only the ring, crossing, broadcast,
+  ``sym_ctrl`` and whitening factor-write gates pulse
+- the lane flags of the projection, whitening and covariance units are 0 from
+  the first edge of the reset tree
+- the tail-sum register ``u_chain.u_sum`` loads only together with
+  ``sum_valid``
+
+All twelve runs pass with the monitor on the RTL of commit 49e81ec. Each of the
+six mutants, applied by hand to a scratch copy of the RTL, fails it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First failure
+   * - ``delay_rs`` stuck at 1
+     - ``u_chain.u_sum loaded without an RS sum beat`` (workload, partial, errors, random2, stress)
+   * - whitening lane 3 sum gate
+     - ``clock gate u_whiten.g_lane[3].u_sum_gate pulses in the idle run``
+   * - ``operand_loaded`` reset lost
+     - ``u_whiten.g_lane[0] operand or product flag set in reset`` (reset_core, errors)
+   * - projection lane 1 product gate
+     - ``clock gate u_proj.g_lane[1].u_product_gate closed while the reset tree holds reset``
+   * - ``fresh`` inverted
+     - ``clock gate u_cov.u_unit_gate pulses in the idle run``
+   * - covariance lane 1 operand gate
+     - ``clock gate u_cov.g_lane[1].u_operand_gate closed while the reset tree holds reset``
+
+Sign-off's ``mutants`` check does not see the monitor, so it still lists the six
+as survivors (``signoff run --only lock,design,bench,coverage,mutants`` on
+49e81ec: 27 of 30 and 17 of 20, the same six). The monitor depends on
+hierarchical names: a renamed gate fails it loudly rather than passing. It does
+not check that lanes masked off in the partial run stay gated.
