@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts global-route route finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
+.PHONY: all synth floorplan pdn place cts global-route route eco finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
 all: finish
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -44,6 +44,7 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/5_1_global_route.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # SYNTHESIS
@@ -138,6 +139,17 @@ $(STAMP_DIR)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/common.tcl
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail_route.sha
 	$(call run,FLOW_CORNERS=slow SIGNOFF_ROLE=slow $(OPENROAD_RUN) flow/detail_route.tcl,$(LOG_DIR)/5_2_detail_route.log)
 	@grep -h 'PLACE_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_2_detail_route.log | tail -3
+
+# ECO ON THE ROUTED DATABASE
+# Hold repaired once more on extracted wires, then routed again where cells were added. Not yet part of the
+# chain to the GDS: the finish stage reads the routed database.
+export ECO_HOLD_MARGIN
+$(STAMP_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb flow/common.tcl flow/eco.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/eco.tcl $(FUNC_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN)
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call run,$(OPENROAD_RUN) flow/eco.tcl,$(LOG_DIR)/5_3_eco.log)
+	@grep -h 'PLACE_REPORT\|ECO_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_3_eco.log | tail -6
 
 # FINISH
 export FILL_CELLS

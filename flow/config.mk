@@ -80,6 +80,10 @@ MIN_CLOCK_ROUTING_LAYER = M4
 MAX_ROUTING_LAYER       = M7
 ROUTING_LAYER_ADJUSTMENT = 0.25
 
+# ECO
+# Extracted wires are close to sign-off's, so the last hold repair keeps a smaller margin
+ECO_HOLD_MARGIN  = 10
+
 # FINISH
 # One set a Vt, since a filler must match the implant of its neighbours
 FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

@@ -7,9 +7,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # SLOW-CORNER HOLD
 # This session loads the slow corner alone, so chain_in gets its slow-corner minimum delay of -200 ps. With both
-# corners loaded the fast corner would have to meet it too, which no delay within the setup window can.
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
+# corners loaded the fast corner would have to meet it too, which no delay within the setup window can. Hold is
+# repaired on placement estimates, which is fast; the routed database gets its own repair with extracted wires.
+estimate_parasitics -placement
 report_stage slow_corner
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement

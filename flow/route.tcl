@@ -15,12 +15,12 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
-# The routed clock and signal wires replace the placement estimates, so slack is repaired once more
+# The routed clock and signal wires replace the placement estimates, so setup is repaired once more, with the
+# router following each change. Hold is left to the sessions that follow: on global routes the resizer reroutes
+# each of thousands of hold buffers one by one, which took over half an hour without finishing.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-detailed_placement
 # The incremental router stops on any overflow that the new buffers leave; it is reported and left to the
 # detailed router instead
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_route_congestion_repaired.rpt
