@@ -213,8 +213,8 @@ ci:
 # HAND-OFF VIEWS
 .PHONY: views signoff
 views: $(BUILD_DIR)/6_final.gds
-	$(call run,FLOW_CORNERS=slow $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_slow.log)
-	$(call run,FLOW_CORNERS=fast $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_fast.log)
+	$(call run,env -u FLOW_SCAN_FREE FLOW_CORNERS=slow $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_slow.log)
+	$(call run,env -u FLOW_SCAN_FREE FLOW_CORNERS=fast $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_fast.log)
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/irc_node.gds
 	cp constraints/irc_node_func.sdc constraints/irc_node_shift.sdc $(BUILD_DIR)/views/
 	@ls $(BUILD_DIR)/views
@@ -227,4 +227,22 @@ signoff: views
 	checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v
 	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb
 	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/utilization.py $(BUILD_DIR)/6_final.odb --max 70
-	checks/power_sim.sh $(BUILD_DIR)/6_final.v workload idle partial
+	$(MAKE) --no-print-directory power-ratios
+
+# POWER RATIOS
+# The three workloads on the final netlist, their reports at TT with the extracted wires of the views, and
+# the two ratios against full load
+POWER_RUNS = workload idle partial
+POWER_FOLDER = $(BUILD)/checks/power
+export TYPICAL_LIBS
+.PHONY: power-ratios
+power-ratios:
+	@test -f $(BUILD_DIR)/views/irc_node.spef || { echo "power-ratios: no extracted wires, run make views first"; exit 1; }
+	checks/power_sim.sh $(BUILD_DIR)/6_final.v $(POWER_RUNS)
+	for run in $(POWER_RUNS); do \
+	  POWER_DB=$(BUILD_DIR)/6_final.odb POWER_SPEF=$(BUILD_DIR)/views/irc_node.spef POWER_VCD=$(POWER_FOLDER)/$$run.vcd \
+	    POWER_REPORT=$(POWER_FOLDER)/$$run.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/power_reports.tcl > $(POWER_FOLDER)/$$run.report.log 2>&1 \
+	    || { tail -5 $(POWER_FOLDER)/$$run.report.log; exit 1; }; \
+	done
+	$(PYTHON) checks/power_ratio.py $(foreach run,$(POWER_RUNS),$(POWER_FOLDER)/$(run).rpt)

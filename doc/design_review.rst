@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had only the requirements and the
-plan, and who worked concrete cases through it. Every fault below failed the
-plan as first written. The fixes are in the specification; the last column names
-the bench run (``+test=NAME``) or flow run that covers each one.
+plan, and who worked concrete cases through it. Every fault of those two
+readings failed the plan as first written. A third reading took the changes of
+the second layout pass. The fixes are in the specification; the last column
+names the bench run (``+test=NAME``) or flow run that covers each one.
 
 First review
 ------------
@@ -177,5 +178,76 @@ Second review
        ``chain_out`` launch (-200 ps at SS, -150 at TT, -100 at FF). Not yet
        fixed in the layout: after the clock tree of 0e9ee74 the check reads
        hold -148.4 ps with setup +6.8 ps at SS, and hold -60.2 ps at FF, so
-       the case still stands and is listed as open.
+       the case still stands and is listed as open. T1 and T2 below take it
+       further.
      - ``checks/chain_in_window.tcl`` at SS and FF, one corner a session
+
+Third review
+------------
+
+Two changes of the second pass were reviewed the same way: the ``chain_in``
+data register without its gate, and the clock tree without balance against the
+gates' subtrees. The figures are from the clock-tree database of 49e81ec.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With 5% derate on both clock paths and no reconvergence credit, the
+       ``chain_in`` window at SS is about 56 - 0.2 I ps for a mean insertion
+       I. At I = 348 ps it is -13.5 ps, and the flow's 25 ps hold margin puts
+       its target further out of reach: hold -122.2 ps with setup +52.8 ps
+       at SS after the tree.
+     - high
+     - Not fixed in this pass. Clock the ``chain_in`` capture registers from
+       an early branch at the west pins, listed as a timing offset, which gives
+       about +30 ps at 130 ps of insertion; or a shorter tree. Listed as open.
+     - ``checks/chain_in_window.tcl``; sign-off ``slack``
+   * - T2
+     - The per-corner leads (200, 150, 100 ps) are not derived from the tree
+       that is built. At FF the reference register sits near 300 ps, so the
+       true lead there may be near 200 ps, not 100; at TT the required delay
+       exceeds the setup cap by about 24 ps.
+     - high
+     - Not fixed in this pass. Derive each corner's lead on the routed
+       database from the mean arrival and the ``chain_out`` launch, and let
+       the check fail when a written figure is smaller.
+     - ``checks/chain_in_window.tcl`` (to be extended)
+   * - T3
+     - The root buffer is placed away from the ``clk`` pin, so the port net
+       carries about 43 fF: 140 ps of slew at SS and a ``chain_out`` branch
+       about 40 ps slower than before, against an output budget that the first
+       pass missed by 11.8 ps.
+     - medium
+     - Not fixed in this pass. Place the root buffer at the pin and hang both
+       ``chain_out`` branches from it.
+     - sign-off ``slack`` (output setup), ``clocks``
+   * - T4
+     - Without the balance, ungated port registers sit about 100 to 120 ps
+       ahead of the mean, outside sign-off's window for port registers.
+     - medium
+     - Judged by sign-off's ``clocks`` check on the routed database.
+     - sign-off ``clocks``
+   * - T5
+     - The 48 ``chain_in`` data flops now run always: 0.10 to 0.21 mW more in
+       idle and 0.09 to 0.18 mW more in partial load, about 12.1 to 12.7% and
+       35.3 to 35.7% on the earlier figures, both within the limits. R11 and the
+       integration notes still describe the gated register.
+     - low
+     - R11's fix is amended by this row; the ratios are measured again on the
+       routed database.
+     - ``make power-ratios``
+   * - T6
+     - The SLVT clock buffers run always, against the rule of LVT in
+       always-on logic. They add about 0.04 mW of leakage, and the SLVT share
+       stays near 8.5% of cells against 32%.
+     - low
+     - The rule is read as applying to logic cells; the clock buffers are
+       SLVT for insertion delay, which T1 needs.
+     - ``checks/slvt_share.py``

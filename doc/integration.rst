@@ -65,4 +65,4 @@ Power
   share to the rest.
 - Standard-cell power depends strongly on the workload: only the tail runs the
   covariance unit, and a node with no elements keeps only its valid flops,
-  counters and ring domain clocked.
+  the ``chain_in`` data register, counters and ring domain clocked.

@@ -488,7 +488,7 @@ the ungated registers, because doing so put chains of up to 15 delay buffers
 ahead of every ungated register and raised the mean insertion at SS from about
 350 to 510 ps. The hold buffers that the remaining skew needs are cheaper than
 the insertion, since every picosecond of insertion costs the ``chain_in``
-window about 0.1 ps through the 5% derate on both clock paths.
+window about 0.2 ps through the 5% derate on both clock paths.
 
 The ``chain_out`` registers hang on two buffers of their own, each under the
 registers of one half of the pin group, so that the clock slew at the far
@@ -499,9 +499,17 @@ clock edge: by about 200 ps at SS, 150 ps at TT and 100 ps at FF, since both
 insertions shrink at the faster corners. The minimum input delay of
 ``chain_in_*`` is set for each corner accordingly. The flow repairs hold with
 both corners loaded against the FF figure, and once more, in its detailed-route
-session, with the slow corner alone against the SS figure. The hold buffers'
-delay at SS must stay within the 350 ps that remain for setup, which leaves a
-window of about 80 ps at SS for the input path.
+session, with the slow corner alone against the SS figure.
+
+The hold buffers' delay must stay within the setup budget. With the 5% derate
+on both clock paths and no reconvergence credit between the reference register
+and the capture register, the window for the input path's delay at SS is
+about 56 - 0.2 I ps for a mean insertion of I ps (setup time 20 ps, hold time
+10 ps). It closes above a mean insertion of about 280 ps. With the mean of
+about 350 ps that the flow builds, the -200 ps figure cannot be met at SS, and
+the miss stands in the open list. Clocking the ``chain_in`` capture registers
+from an early branch at the west pins, like ``chain_out``, would open the
+window again.
 
 Every other port is timed against the mean clock arrival at the registers:
 450 ps outside for ``ant_*`` and ``rec_*``, 500 ps for the broadcast, 400 ps
