@@ -1,10 +1,15 @@
 Runs
 ====
 
+The RTL is frozen at commit 49e81ec, the RTL of the second full pass
+(``second-pass.rst``). After it, an RTL change needs a reason from a report, a
+review or a failing test.
+
 One row a flow run that decided something. Timing is at SS with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage (placement
 parasitics before global route). Hold is at FF with 8 ps. Cell area is the
-standard cells alone; the five macros add 7,326 um2.
+standard cells alone; the five macros add 7,326 um2. Rows of a whole sign-off
+run give sign-off's own figures, with extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +104,63 @@ standard cells alone; the five macros add 7,326 um2.
      - 53 (M6.W.2)
      - 74,449
      - 11,419
+   * - `Second pass <second-pass.rst>`_
+     - 49e81ec
+     - detailed placement
+     - -8.9
+     - -279
+     - -90.2
+     -
+     -
+     - 65,804
+     - 10,321
+   * - `Second pass <second-pass.rst>`_, first tree
+     - 49e81ec
+     - clock tree, LVT buffers, stock balance
+     - -12.0
+     - -34
+     - -146.9
+     -
+     -
+     - 83,482
+     - 11,955
+   * - `Second pass <second-pass.rst>`_, kept tree
+     - 49e81ec
+     - clock tree, SLVT buffers, gates' subtrees not balanced
+     - -1.2
+     - -4.9
+     - -107.8
+     -
+     -
+     - 84,339
+     - 12,058
+   * - `Second pass <second-pass.rst>`_
+     - 49e81ec
+     - global route, setup repair
+     - -21.4
+     - -42
+     - -110.7
+     - 0
+     -
+     - 84,592
+     - 12,089
+   * - `Second pass <second-pass.rst>`_
+     - 49e81ec
+     - slow-corner hold repair, global route (hold at SS)
+     - -10.3
+     - -171
+     - -92.6
+     -
+     -
+     - 85,905
+     - 12,185
+   * - `Second pass <second-pass.rst>`_
+     - 49e81ec
+     - detailed route, GDS, whole sign-off
+     - -20.9
+     - -585
+     - -42.8
+     - 0
+     - 0
+     - 81,997
+     - 12,071

@@ -92,3 +92,142 @@ sign-off's. The cause was found: ``extract_parasitics`` annotates nothing in
 the timer by itself, so a session that extracted and timed saw no wires. With
 the SPEF written and read back for each corner, the flow times the first-pass
 layout at -94.7 ps, exactly sign-off's figure, where it had read +21.9 ps.
+
+Routing
+-------
+
+Global routing had no overflow (20.3% of the M2 to M7 resources in use).
+Setup repair on the global routes took WNS from -60.2 to -21.4 ps. Hold repair
+on global routes rerouted each new buffer one at a time and had not finished
+after 35 minutes, so hold moved to placement estimates (1e16e60). The
+slow-corner session added 1,313 cells of hold repair. The detailed router, at
+8 threads, ended with no violation after 96 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 20704.
+    [INFO DRT-0199]   Number of violations = 2627.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off
+--------
+
+``signoff run signoff/irc_node.toml --record`` on the GDS of ``make finish``,
+both modes, every corner (run ``pass2``):
+
+::
+
+    OPEN  slack        29 of 39 items passed
+      fail setup/func/SS: -0.020927 ns, u_cov.g_entry[8].value[33]$_DFF_P_/QN to u_cov.u_cov0.u_macro/wd_in[30]; 84 of 24735 endpoints miss
+      fail hold/func/SS: -0.080217 ns, chain_in_data[47] to u_chain.input_data[47]$_DFF_P_/D; 51 of 24590 endpoints miss
+      fail hold/func/FF: -0.042847 ns, chain_in_data[20] to u_chain.input_data[20]$_DFF_P_/D; 423 of 24590 endpoints miss
+      fail output_hold/shift/SS: -0.11708 ns, u_chain.chain_out_data_q[21]$_DFF_P_/QN to chain_out_data[21]; 49 of 197 endpoints miss
+      fail hold/shift/FF: -0.029382 ns, u_whiten.g_lane[1].operand_y[23]$_DFF_P_/QN to u_contrib.g_entry[1].g_lane[3].u_lane.q[31]$_DFF_P_/SI; 374 of 24588 endpoints miss
+    OPEN  clocks       13 of 16 items passed
+      fail port_skew/func/SS/clk: 0.10298 ns (at most 0.05), u_bcast.port_hunting$_SDFF_PN1_/CLK at 0.2062, mean 0.3091; 60 of 566 port registers over
+    FAIL  crossings    fail other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken
+    SIGNOFF FAIL irc_node (not signed off): 22 passed; failed: rtl, crossings, drc, electrical, record; open: slack, clocks
+
+The ``rtl``, ``drc``, ``electrical`` and ``record`` checks failed only because
+the open list still named them; each passed. ``crossings`` failed on the
+configuration: with both resets held by case analysis in shift, the entry for
+the reset in shift mode matched nothing, and was removed. The open list and the
+configuration were then corrected, and the run was made again (``pass3``,
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - setup WNS at SS
+     - -94.7 ps (671 endpoints)
+     - -20.9 ps (84)
+   * - hold on ``chain_in``, SS / FF
+     - -156.7 / -83.3 ps
+     - -80.2 / -42.8 ps
+   * - hold in shift, worst away from ``chain_out``
+     - -234.5 ps
+     - -29.4 ps
+   * - clock slew at TT
+     - 62.1 ps
+     - 42.8 ps
+   * - slew pins over the limit at SS
+     - 1,039
+     - 0
+   * - DRC markers beyond a stock block's
+     - 53 (M6.W.2)
+     - 0
+   * - registers that differ from the RTL
+     - 113
+     - 0
+   * - mean clock arrival at SS, port skew
+     - 417 ps, 41 ps
+     - 309 ps, 103 ps
+   * - static IR drop
+     - 1.78%
+     - 2.01% (14.1 mV)
+   * - power of the workload at TT (macros at 3 mW each when accessed)
+     - 33.8 mW
+     - 34.6 mW, of which 15.9 mW macros and 5.1 mW clock
+   * - placed cells, utilization
+     - 74,449, 59.5%
+     - 81,997, 62.8%
+   * - wire length, vias
+     - 457 mm, 744,003
+     - 470 mm, 787,591
+
+The run made again on the same layout with the corrected list and
+configuration (``pass3``, recorded in ``signoff.csv``):
+
+::
+
+    PASS  crossings    ...
+    OPEN  slack        29 of 39 items passed
+    OPEN  clocks       13 of 16 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN irc_node (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed but ``slack`` and ``clocks``, whose misses are the ones
+above and stand in ``signoff/pending``.
+
+The rtl check now pairs every register; 51 of 37,320 compare points of the
+projection's partial products rest on 20,000 random cycles rather than a proof.
+
+Project checks on the final database
+------------------------------------
+
+- ``make power-ratios`` (extracted wires of the views, TT):
+
+  ::
+
+      POWER_RATIO workload 18.491 mW standard cells (sequential 4.706, combinational 9.030, clock 4.755; macros 0.870 left out), 100.0% of pins from the VCD
+      POWER_RATIO idle 1.950 mW standard cells, 10.5% of full load, limit 15%: ok (100.0% of pins from the VCD)
+      POWER_RATIO partial 6.312 mW standard cells, 34.1% of full load, limit 45%: ok (100.0% of pins from the VCD)
+      POWER_RATIO PASS
+
+- ``checks/scan_shift/run.sh`` on the final netlist: 9 chains, ``SCAN_SHIFT PASS``
+  (chain 8: 487 flops, 1,184 bits compared, no mismatch).
+- ``checks/slvt_share.py``: 7.5% of 81,997 cells; ``checks/utilization.py``:
+  62.4%; ``checks/four_state/run.sh``: pass.
+- ``checks/chain_in_window.tcl`` with the views' SPEF: SS hold -81.2 ps with
+  setup +35.6 ps, FF hold -31.8 ps with setup +147.1 ps.
+- ``make views`` wrote the LEF abstract, the netlist, the SPEF, the SDCs, the
+  GDS and Liberty for SS and FF, one corner a session.
+
+Still open
+----------
+
+- ``chain_in`` hold at every corner (review T1, T2): an early capture branch at
+  the west pins, or a shorter tree, and leads derived from the built tree.
+- Port skew (T4): delay buffers on the early port registers' clock pins.
+- Setup into COV0 and COV1 (-20.9 ps): the SRAM's typical view is derated by
+  10%, and the write data is a saturating add of the old word.
+- Hold misses of up to -29.4 ps at FF after routing: ``make eco`` repairs hold
+  on extracted wires. On this database it found 1,108 endpoints and inserted
+  613 buffers. Its detailed route was killed when the machine ran out of
+  memory beside the whole sign-off run (26.8 GB at 20% of its first
+  iteration), so the stage has not yet completed and the GDS above does not
+  include it.
+- The root buffer away from the ``clk`` pin (T3).

@@ -51,12 +51,6 @@ modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so in shift the resets are plain inputs held inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.command_ack", "u_cfg_cdc.command_request", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_request"]
 reason = "four-phase request and acknowledge of the configuration crossing, each through a two-flop synchronizer"
