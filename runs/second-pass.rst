@@ -228,6 +228,10 @@ Still open
   on extracted wires. On this database it found 1,108 endpoints and inserted
   613 buffers. Its detailed route was killed when the machine ran out of
   memory beside the whole sign-off run (26.8 GB at 20% of its first
-  iteration), so the stage has not yet completed and the GDS above does not
-  include it.
+  iteration). Run again alone, it reported 912,723 violations at 30% of its
+  first iteration and was stopped. The script's step that removes the old
+  wires of the changed nets found none to remove (``ECO_REPORT nets to route
+  again: 0``), so the router met the new buffers against the old wires; that
+  step is the next thing to fix. The stage has not completed, and the GDS
+  above does not include it.
 - The root buffer away from the ``clk`` pin (T3).

@@ -88,7 +88,7 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts read in place from
 |---|---|
 | `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, four-state reset, flow through global placement with its checks, `signoff run --early`, floorplan check and its bad input |
 | `make place`, `make cts`, `make global-route`, `make route`, `make finish` | the flow up to each stage; each stage saves a database under `build/irc_node/` and is redone only when its inputs' content changes |
-| `make eco` | hold repair on the routed database with extracted wires, and its detailed route (not yet in the chain to the GDS; its detailed route has not yet run to the end) |
+| `make eco` | hold repair on the routed database with extracted wires, and its detailed route (not yet in the chain to the GDS; its detailed route does not yet converge, see `runs/second-pass.rst`) |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml` and the project's checks (its parts were run one by one in the second pass, not yet as one command) |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty for SS and FF (one corner a session), netlist, SPEF, SDC |
 | `make power-ratios` | the three power workloads on the final netlist, their reports at TT and the two ratios |
