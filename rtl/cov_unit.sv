@@ -285,7 +285,7 @@ module cov_unit
   logic [PRODUCT_WIDTH-1:0] product [MULTIPLIERS];
   logic [MULTIPLIERS-1:0] product_loaded;
   logic [COV_W-1:0] accumulator [ENTRIES];    // saturated
-  logic [COV_W+1:0] accumulated [MULTIPLIERS];
+  logic [COV_W-1:0] accumulated [MULTIPLIERS];   // saturated
 
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_lane
     localparam int SLOTS = slots_of(m);
@@ -453,8 +453,8 @@ module cov_unit
     // ACCUMULATION
     // One adder per lane: in the cycle after an entry completes, its subband accumulator
     // takes round(entry, 16). The accumulator to add to, or zero at the first element of a
-    // subband, is picked a cycle ahead; it last changed an element ago. Accumulators hold
-    // the sum before saturation, which is applied where they are read.
+    // subband, is picked a cycle ahead; it last changed an element ago. The sum is saturated
+    // before it is stored, to keep the saturation out of the write-back path to COV0 and COV1.
     logic pick_clock;
     logic pick;
     logic [COV_W-1:0] picked_next;
@@ -480,13 +480,13 @@ module cov_unit
       picked <= {COV_W{!subband_start}} & picked_next;
     end
 
-    assign accumulated[m] = (COV_W+2)'(signed'(picked)) + (COV_W+2)'(signed'(entry_value[ENTRY_WIDTH-1:COV_SHIFT]));
+    assign accumulated[m] = saturate((COV_W+2)'(signed'(picked)) + (COV_W+2)'(signed'(entry_value[ENTRY_WIDTH-1:COV_SHIFT])));
   end
 
   // SUBBAND ACCUMULATORS
   for (genvar q = 0; q < ENTRIES; q++) begin : g_entry
     logic accumulator_clock;
-    logic [COV_W+1:0] value;
+    logic [COV_W-1:0] value;
 
     clock_gate u_accumulator_gate (
       .clk         (clk),
@@ -499,7 +499,7 @@ module cov_unit
       value <= accumulated[owner_of(q)];
     end
 
-    assign accumulator[q] = saturate(value);
+    assign accumulator[q] = value;
   end
 
   // WRITE-BACK

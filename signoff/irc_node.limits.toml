@@ -97,6 +97,15 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # PORTS IN SCAN SHIFT
+# chain_out counts from the clock pin in every mode, as in func: its registers hang on the early branch at the pin
+[[timing.port]]
+name = "chain_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -113,3 +122,8 @@ max = 10.9
 [[goal]]
 figure = "macro_area_um2"
 min = 7300
+
+# OUTLINE AT RTL FREEZE: 54% starting utilization of the frozen netlist gives a die of 31,844 um2
+[[goal]]
+figure = "die_area_um2"
+max = 32200
