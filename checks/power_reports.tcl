@@ -1,4 +1,4 @@
-foreach name {POWER_DB POWER_SPEF POWER_VCD POWER_REPORT TYPICAL_LIBS MACRO_LIBS FUNC_SDC PLATFORM_DIR} {
+foreach name {POWER_DB POWER_SPEF POWER_VCD POWER_REPORT POWER_CORNER MACRO_LIBS FUNC_SDC PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "POWER_REPORT FAIL: $name is not set"
     exit 1
@@ -17,9 +17,21 @@ if {[info exists ::env(POWER_SCOPE)]} {
 }
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-# LIBRARIES AT TT
+# LIBRARIES OF THE CORNER
+# The SRAMs have one typical view, which is read at every corner
+set corners {TT {TYPICAL_LIBS "0.70 V, 25 C"} SS {SLOW_LIBS "0.63 V, 100 C"}}
+set corner $::env(POWER_CORNER)
+if {![dict exists $corners $corner]} {
+  puts "POWER_REPORT FAIL: corner $corner is not one of [dict keys $corners]"
+  exit 1
+}
+lassign [dict get $corners $corner] libs_variable conditions
+if {![info exists ::env($libs_variable)] || $::env($libs_variable) eq ""} {
+  puts "POWER_REPORT FAIL: $libs_variable is not set"
+  exit 1
+}
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(TYPICAL_LIBS) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env($libs_variable) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
@@ -41,11 +53,38 @@ if {$::env(POWER_SPEF) eq "placement"} {
 # ACTIVITY
 read_vcd -scope $scope $::env(POWER_VCD)
 
+# SRAM ACCESS
+# An access is a cycle with ce_in high; its duty comes from the VCD like every other pin's activity
+set sram_lines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set enable [get_pins -quiet $name/ce_in]
+  if {[llength $enable] != 1} {
+    puts "POWER_REPORT FAIL: SRAM $name has no ce_in pin"
+    exit 1
+  }
+  lassign [get_property $enable activity] density duty origin
+  if {$origin ne "vcd"} {
+    puts "POWER_REPORT FAIL: the activity of $name/ce_in comes from $origin, not the VCD"
+    exit 1
+  }
+  lappend sram_lines [format "SRAM %s %s enable_duty %s" $name [[$inst getMaster] getName] $duty]
+}
+if {[llength $sram_lines] == 0} {
+  puts "POWER_REPORT FAIL: no SRAM in $::env(POWER_DB)"
+  exit 1
+}
+
 # REPORT
 set report [open $::env(POWER_REPORT) w]
 puts $report "Database $::env(POWER_DB)"
 puts $report "Activity $::env(POWER_VCD), scope $scope"
 puts $report "Parasitics $parasitics"
+puts $report "Corner $corner ($conditions), SRAMs from their typical view"
+puts $report [join $sram_lines \n]
 close $report
 report_activity_annotation >> $::env(POWER_REPORT)
 report_power -digits 4 >> $::env(POWER_REPORT)

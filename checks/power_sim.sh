@@ -1,5 +1,6 @@
 #!/bin/sh
-# Usage: checks/power_sim.sh [NETLIST.v | DATABASE.odb] [RUN ...], default the final netlist and workload idle partial
+# Usage: checks/power_sim.sh [NETLIST.v | DATABASE.odb] [RUN ...], default the final netlist and workload idle partial;
+# POWER_FOLDER names the work folder (default build/checks/power)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -15,7 +16,7 @@ runs=${*:-workload idle partial}
 for tool in verilator yosys python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-folder=build/checks/power
+folder=${POWER_FOLDER:-build/checks/power}
 mkdir -p $folder || fail "cannot make $folder"
 
 # NETLIST FROM A DATABASE

@@ -1,68 +1,379 @@
 Integration notes
 =================
 
-The node is placed 64 times, as four chains of sixteen. These notes are for the
-chip's integrator: how the copies are joined, what each copy expects of its
-neighbours, and which figures of the hard macro must be carried into the chip's
-own sign-off.
+The chip places ``irc_node`` 64 times, as four chains of sixteen. Each copy is
+the same hard macro, 195.264 x 163.08 um, and only its ring registers tell the
+copies apart. These notes are for the integrator. They say how copies are
+joined and configured, and which figures of the macro the chip's own timing,
+grid and test must respect.
+
+Every figure names the run it comes from. "Second pass" is the routed database
+of the second full pass (RTL 49e81ec), with its hand-off views from
+``make views``. "Pass3" is the whole sign-off run on that layout. These
+figures will be replaced with those of the final database.
 
 Joining a chain
 ---------------
 
-- ``chain_out_*`` of node *k* drives ``chain_in_*`` of node *k+1* directly,
-  with no register between them. The head's ``chain_in_*`` is tied low; the
-  head ignores it anyway.
-- ``bcast_out_*`` of node *k* drives ``bcast_in_*`` of node *k+1*. The root
-  drives the head's ``bcast_in_*``. The tail's ``bcast_out_*`` is left open.
-- ``ring_out_*`` of one node drives ``ring_in_*`` of the next. The four chains
-  may share one ring; a packet's hop count is the number of nodes between the
-  ring's entry and the addressed node.
-- Only the tail's ``cov_*`` is used. Other nodes keep ``cov_valid`` low;
-  ``cov_ready`` of a non-tail node should be tied low.
-- Every node of a chain must receive element *n* on ``ant_*`` and ``rec_*`` in
-  the same cycle. The chain schedule assumes it.
-- ``scan_en`` and ``scan_mode`` are low in functional use.
+Node *k* of a chain (position 0 is the head, 15 the tail) connects as below.
+The chain and broadcast pins of the east edge stand at exactly the heights of
+their partners on the west edge, so each hop is a straight wire on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Connection
+   * - ``chain_out_*``
+     - east
+     - ``chain_in_*`` of node *k+1*, no register between. The head's
+       ``chain_in_*`` is tied low; the head ignores it.
+   * - ``bcast_out_*``
+     - east
+     - ``bcast_in_*`` of node *k+1*. The root drives the head's ``bcast_in_*``;
+       the tail's ``bcast_out_*`` is left open.
+   * - ``cov_*``
+     - east
+     - the root, from the tail only. Other nodes keep ``cov_valid`` low, and
+       their ``cov_ready`` must be tied low.
+   * - ``ant_*``, ``rec_*``
+     - south
+     - the chip's front end and channel estimator, one stream a node
+   * - ``ring_out_*``
+     - north
+     - ``ring_in_*`` of the next node on the ring. The four chains may share
+       one ring.
+   * - ``clk``
+     - east
+     - the chip's core clock tree (see Clocks and boundary timing)
+   * - ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_*``
+     - north
+     - the chip's ring clock, resets and test control
+
+The chain is aligned by time, not by fill level. Every node of a chain must
+receive element *n* on ``ant_*`` in the same cycle, and reconstruction element
+*n* on ``rec_*`` in the same cycle, because node *k* sends layer *l* of
+element *n* on ``chain_out`` in cycle ``t_n + 48 + 4k + rank(l)``, where
+``t_n`` is the cycle in which the element arrived (Elderberry-IRC node
+specification, Chain schedule). The front end must therefore give the 16
+streams of a chain equal pipeline depth. A beat that reaches a node in any
+other cycle passes unchanged and is counted as STRAY, while the cycle it
+should have filled adds zero and counts as MISS.
+
+A ring packet's hop count is the number of nodes between the ring's entry and
+the addressed node, and each node forwards a byte 2 ring cycles later
+(Elderberry-IRC node interface, Configuration ring).
+
+Frame timing
+------------
+
+The root sends three kinds of frames on the broadcast, which every node
+repeats 3 cycles later. A node at position *k* sees a header 3*k* cycles
+after the head, and every rule below is stated in the cycle *h* at which the
+header passes the head. The 64-cycle lead makes the decision the same cycle of
+the chip in every node, since the tail sees the header 45 cycles after the
+head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Effect
+     - Rule for the root
+   * - SLOT(*s*)
+     - Slot *s* starts at the first ``ant_*`` element in cycle ``h + 64`` or
+       later, in every node at once. A pending configuration for slot *s*
+       becomes active there.
+     - The header enters the head at least 64 cycles before element 0 of
+       slot *s*. A second SLOT frame less than 64 cycles after the first
+       replaces it.
+   * - RSMARK(*s*)
+     - The first ``rec_*`` element in cycle ``h + 64`` or later is the slot's
+       first reconstruction. Descriptors of older slots are dropped there.
+     - The header enters at least 64 cycles before the first reconstruction of
+       slot *s*, and late enough that every reconstruction of older slots
+       arrives before ``h + 64``.
+   * - FACTOR(*f*)
+     - The factors of slot *f* are written into bank ``f mod 2``.
+     - Refused and flagged REFUSED when ``f mod 2`` equals the parity of the
+       last SLOT frame's slot, or when its header follows that SLOT header by
+       less than 64 cycles. The factors of slot *s+1* are therefore sent
+       between 64 cycles after the header of SLOT(*s*) and the header of
+       SLOT(*s+1*).
+
+Every frame is contiguous, with ``bcast_in_valid`` high on every beat; a gap
+aborts it. Frames may follow each other without a gap. The rules come from the
+Elderberry-IRC node specification (sections Slot start, Reference-signal
+storage and reconstruction, and Broadcast) and the frame formats from the
+Elderberry-IRC node interface (Broadcast frames).
 
 Configuration sequence
 ----------------------
 
-After power-up, with both resets released:
+After both resets are released (see Resets), software configures each node
+through the ring:
 
-1. Write PLACEMENT (position, tail) and the FRAME and RS_MASK shadows of every
-   node, with ``enable`` clear.
-2. Write the projection matrices through PRJ_ADDR and PRJ_DATA0 to PRJ_DATA3
-   (four words a subband).
-3. Send APPLY with the first slot's number, at least one slot ahead.
-4. Send FACTOR frames for that slot before its SLOT frame, and more than 64
-   cycles after the previous SLOT frame.
-5. Write FRAME with ``enable`` set and APPLY it for the slot at which the node
-   joins.
+1. Write PLACEMENT (position *k*, and the tail bit in node 15 only), FRAME with
+   ``enable`` clear, and RS_MASK.
+2. Write the projection matrices through PRJ_ADDR and PRJ_DATA0 to PRJ_DATA3,
+   four words a subband (word address ``4 * subband + layer``). The write of
+   PRJ_DATA3 sends the word across, and a node takes it only while disabled,
+   which it is after a core reset.
+3. Send FACTOR frames for the first slot. Before the first SLOT frame after a
+   core reset no frame is refused.
+4. Write FRAME with ``enable`` set and APPLY with the first slot's number, at
+   least one slot ahead of that slot's SLOT frame. APPLY also sets the
+   placement at once.
+5. Send SLOT frames from then on, and FACTOR frames for each following slot in
+   the window of the table above.
 
-To change projection matrices, disable the node with an APPLY, write them, and
-enable it again; a PRJ write while enabled is refused and flagged.
+A write to APPLY, PRJ_DATA3 or CLEAR while the crossing is busy is refused
+and sets flag BUSY, so software waits for STATUS bit 20 to clear between two
+of them. To change projection matrices, disable the node with an APPLY, write
+them, and enable it again with a later APPLY. Register fields are listed in the
+Elderberry-IRC node interface (Registers).
 
-Timing at the boundary
-----------------------
+Resets
+------
 
-- ``chain_out_*`` is timed from the clock pin: 650 ps outside, 350 ps inside
-  the node including clock insertion. The 49 ``chain_out`` registers sit on a
-  short, ungated clock branch close to the east-edge ``clk`` pin, so they
-  launch earlier than the rest of the node's registers.
-- ``chain_in_*`` is therefore launched early by the upstream node. The SDC
-  gives it a negative minimum input delay, set for each corner from the
-  upstream node's early branch at that corner, and hold is repaired against it.
-- The other ports are timed against the mean clock arrival at the node's
-  registers, as the port budgets of the specification say.
-- The chip's clock tree must deliver ``clk`` to every node of a chain with a
-  skew that the unretimed hop can absorb; the node's own budgets leave none
-  for it.
+Both resets are asynchronous and active low, and each domain is released
+through its own two-flop synchronizer and reset tree (Elderberry-IRC node
+specification, Resets). The domain's clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``rst_n`` (core, ``clk``)
+     - ``ring_rst_n`` (ring, ``ring_clk``)
+   * - Minimum pulse
+     - 2 ``clk`` cycles (2 ns)
+     - 2 ``ring_clk`` cycles (40 ns)
+   * - From the first edge *F* with reset low
+     - ``ant_*``, ``rec_*``, ``chain_in`` and ``bcast_in`` beats are refused;
+       ``chain_out``, ``bcast_out`` and ``cov`` valids are low
+     - ring bytes are refused; ``ring_out_valid`` is low
+   * - After the first edge *R* with reset high
+     - beats are accepted from the cycle that begins at edge *R + 4*; the
+       broadcast port ignores beats, and forwards none, until
+       ``bcast_in_valid`` has been low in a cycle at or after *R + 4*
+     - bytes are accepted from ring cycle *R + 4* on, once ``ring_in_valid``
+       has been low in a cycle at or after *R + 4*
+   * - Cleared
+     - placement, active and pending configuration (the node is disabled),
+       elements in flight, sample and descriptor pointers, contributions,
+       flags, counters and any readout
+     - shadows, any partly received packet and the ring side of the crossing
+   * - Kept
+     - contents of all five SRAMs, the ring's shadows
+     - the core keeps running on its active and pending sets
+   * - To rejoin
+     - APPLY with a target slot; the node runs from that slot's SLOT frame
+     - rewrite the shadows that the next APPLY needs
+
+At power-up both resets are held low with both clocks running and ``scan_en``
+and ``scan_mode`` low, for at least the longer pulse, and may then be released
+in either order.
+
+While a node is in core reset, its ``chain_out_valid`` is low, so the nodes
+downstream add zero in its beats' cycles and count MISS. From edge *R + 4* it
+passes the chain through until it rejoins. A ring reset cuts the ring in the
+same way, so packets for nodes beyond it must be sent again.
+
+Clocks and boundary timing
+--------------------------
+
+``clk`` enters on the east edge, on M4 at 35.48 um from the south edge,
+between the broadcast and chain pins. ``ring_clk`` enters on the north edge,
+on M5 at 30.20 um from the west edge. The 49 ``chain_out`` registers hang on
+a short, ungated branch near the ``clk`` pin, ahead of the balanced tree,
+because ``chain_out`` is timed from the clock pin with 350 ps of its 1 ns
+inside the node. Every other port is timed against the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``clk``)
+     - SS
+     - TT
+     - FF
+     - Source
+   * - mean clock arrival, as sign-off's ``clocks`` check takes it
+     - 309.1 ps
+     - 239.4 ps
+     - 203.3 ps
+     - pass3, ``clocks``
+   * - earliest register (``chain_out`` branch)
+     - 52.0 ps
+     - no view
+     - 27.9 ps
+     - second pass, Liberty ``min_clock_tree_path``
+   * - latest register
+     - 403.5 ps
+     - no view
+     - 281.8 ps
+     - second pass, Liberty ``max_clock_tree_path``
+   * - ``chain_out`` valid after the ``clk`` pin, into 1.44 fF
+     - 157 to 183 ps
+     - no view
+     - 81 to 94 ps
+     - second pass, Liberty
+   * - ``chain_in`` hold after the ``clk`` pin
+     - 144.1 ps
+     - no view
+     - 116.0 ps
+     - second pass, Liberty
+   * - ``chain_in`` minimum input delay (lead *L*)
+     - -200 ps
+     - -150 ps
+     - -100 ps
+     - second pass, functional SDC
+   * - ``chain_in`` pin capacitance
+     - 0.63 to 0.76 fF
+     - no view
+     - 0.70 to 0.83 fF
+     - second pass, Liberty
+
+The ``ring_clk`` mean arrival is 140.3 ps at SS, 106.0 ps at TT and 88.1 ps at
+FF (pass3).
+
+The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
+within 25 ps of each other, in either direction and at every corner. This is
+the allowance inside the ``chain_in`` lead: *L* is the node's mean arrival,
+less the earliest ``chain_out`` change at the upstream pin, plus 25 ps. The
+earliest change is taken at the lightest load a hop can have, one ``chain_in``
+pin with no wire (0.63 fF at SS), so any real wire only delays it. The leads of
+the second pass were set from early estimates, not from the built tree (Design
+review, third review, T2). They will be derived this way from the final tree
+at each corner. The ``ring_clk`` pins of adjacent nodes take the same 25 ps.
+
+The budgets outside the node, in the functional mode, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the node
+     - Counted from
+   * - ``chain_out_*``
+     - 650 ps
+     - the node's ``clk`` pin
+   * - ``chain_in_*``
+     - 650 ps
+     - the node's mean clock arrival
+   * - ``bcast_in_*``, ``bcast_out_*``
+     - 500 ps
+     - the mean clock arrival
+   * - ``ant_*``, ``rec_*``
+     - 450 ps
+     - the mean clock arrival
+   * - ``cov_*``
+     - 400 ps
+     - the mean clock arrival
+   * - ``ring_*``
+     - 8 ns of 20 ns
+     - the mean ``ring_clk`` arrival
+
+The hop wire and the skew between the two ``clk`` pins share what the
+``chain_out`` and ``chain_in`` budgets leave between them.
+
+Scan
+----
+
+In scan shift, ``scan_mode`` and ``scan_en`` are high, both resets are held
+high and both clocks run at 10 ns. The reset synchronizers are bypassed in
+``scan_mode``, and their four flops are on no chain. Every scan flop is
+stitched from its inverting output, so a chain of odd length returns its data
+inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 1,414
+     - as shifted in
+   * - 1 to 7
+     - ``scan_in[1:7]``, ``scan_out[1:7]``
+     - ``clk``
+     - 1,413 each
+     - inverted
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 487
+     - inverted
+
+The lengths are those of the second pass, from its scan stitch and the scan
+shift check on its final netlist. Chain 7 ends on the ``chain_out`` registers.
+Scan ports are timed with 4 ns outside the node in shift.
+
+Placement
+---------
+
+- Every node stands in R0 or MX. Both keep the chain on the west-to-east axis
+  and the M9 supply straps on their x positions. MY and R180 put
+  ``chain_out`` on the west edge and move the straps, so they are not used.
+- All nodes of one chain share one orientation, so the chain and broadcast
+  pins of neighbours line up. Two chains in adjacent rows can use R0 and MX to
+  face their south edges (``ant_*`` and ``rec_*``, 258 pins) onto one channel.
+- The chip keeps its standard cells 2 um away from every edge of a node, the
+  keep-out that the node keeps around its own SRAMs. Adjacent nodes of a chain
+  therefore stand at least 4 um apart, and the gap carries the clock wire to
+  ``clk``, the tie of ``cov_ready`` and the straight hop wires on M4. Nodes
+  cannot abut, because the ``clk`` pin would then be closed off by the
+  neighbour's obstruction.
+- The node's abstract obstructs M1 to M9 over the whole outline, so the chip
+  routes no signal across a node.
+
+These rules rest on the node's own abstract and timing views. No chip-level
+placement has checked them yet.
 
 Power
 -----
 
-- The supply pins are the M9 straps of the node's mesh. The node's static drop
-  is one share of the chip's 3% per rail; the chip's own grid must hold its
-  share to the rest.
-- Standard-cell power depends strongly on the workload: only the tail runs the
-  covariance unit, and a node with no elements keeps only its valid flops,
-  the ``chain_in`` data register, counters and ring domain clocked.
+The supply pins are the node's M9 straps: nine for VDD and nine for VSS,
+1.6 um wide at a pitch of 21.6 um, running the full height of the node. The
+chip's grid connects to them from above.
+
+The static drop limit of the specification is 3% on each rail, from the chip's
+supply to every cell, with 3 mW for each SRAM. The node's share is what its own
+grid drops from the straps: 2.01% on VDD (14.1 mV) and 1.83% on VSS (12.8 mV)
+at TT, pass3, with every strap held at the supply along its length. The
+chip's grid down to the straps must therefore drop no more than 0.99% on VDD
+and 1.17% on VSS at each node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power of one node
+     - Figure
+     - Source
+   * - full load at TT, standard cells
+     - 18.49 mW
+     - second pass, run record Power reports on the routed database
+   * - idle at TT, standard cells
+     - 1.95 mW (10.5% of full load)
+     - as above
+   * - partial load at TT, standard cells
+     - 6.31 mW (34.1% of full load)
+     - as above
+   * - full load at TT, SRAMs at 3 mW each
+     - 34.6 mW
+     - pass3, ``power``
+   * - full load at SS, SRAMs at 3 mW each
+     - 32.65 mW (standard cells 16.78 mW)
+     - second pass, run record Power reports on the routed database
+
+Full load is the tail's workload. Fifteen of the sixteen nodes never run the
+covariance unit and draw less. Every SRAM counts 3 mW whether or not it is
+accessed, as the static drop analysis takes it, and the SRAM figures rest on
+typical-only views, so they are estimates.

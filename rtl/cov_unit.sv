@@ -181,11 +181,12 @@ module cov_unit
   logic waiting_valid;
   logic fresh;
   logic writeback_capture;               // COV1 old word registered, COV0 old word read
-  logic writeback_high;                  // COV1 written, COV0 old word registered
-  logic writeback_low;                   // COV0 written
+  logic writeback_high;                  // COV1 sums registered, COV0 old word registered
+  logic writeback_low;                   // COV1 written, COV0 sums registered
+  logic writeback_last;                  // COV0 written
   logic busy;
 
-  assign busy = (|start) | (|tick) | writeback_high | writeback_low | countdown_active | cov_valid | waiting_valid | fresh | overrun;
+  assign busy = (|start) | (|tick) | writeback_high | writeback_low | writeback_last | countdown_active | cov_valid | waiting_valid | fresh | overrun;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -504,30 +505,36 @@ module cov_unit
 
   // WRITE-BACK
   // COV1 and then COV0 are read ahead while the subband's last element completes. Each old
-  // word is registered, and the saturated sums go to the memory in the next cycle: COV1 in
-  // cycle FOLD + 4 of the element and COV0 one cycle later, before the next element can
-  // change an accumulator. The readout keeps off the memories meanwhile.
+  // word is registered, and its saturated sum with the accumulators is registered in the
+  // next cycle, before the next element can change an accumulator: COV1's in cycle FOLD + 4
+  // of the element and COV0's one cycle later. Each sum is written one cycle after it is
+  // registered, so the add does not share a cycle with the memory's setup. The readout
+  // keeps off the memories meanwhile.
   logic writeback_read;                  // COV1 old word read
   logic writeback_busy;
   logic writeback_replace;               // first RS symbol: the old words are not added
   logic [5:0] writeback_subband;
   logic old_clock;
   logic [255:0] old_words;
+  logic sum_clock;
+  logic [255:0] write_sums;
   logic [255:0] write_data;
   logic [255:0] cov0_read_data;
   logic [255:0] cov1_read_data;
 
   assign writeback_read = tick[FOLD+2] && subband_end && !symbol_first;
   assign writeback_capture = tick[FOLD+3] && subband_end;
-  assign writeback_busy = writeback_read || writeback_capture || writeback_high || writeback_low;
+  assign writeback_busy = writeback_read || writeback_capture || writeback_high || writeback_low || writeback_last;
 
   always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       writeback_high <= 1'b0;
       writeback_low <= 1'b0;
+      writeback_last <= 1'b0;
     end else begin
       writeback_high <= writeback_capture;
       writeback_low <= writeback_high;
+      writeback_last <= writeback_low;
     end
   end
 
@@ -557,7 +564,18 @@ module cov_unit
     logic [COV_W-1:0] new_value;
 
     assign new_value = writeback_low ? accumulator[i] : accumulator[i+8];
-    assign write_data[COV_W*i +: COV_W] = saturate((COV_W+2)'(signed'(new_value)) + (COV_W+2)'(signed'(old_words[COV_W*i +: COV_W])));
+    assign write_sums[COV_W*i +: COV_W] = saturate((COV_W+2)'(signed'(new_value)) + (COV_W+2)'(signed'(old_words[COV_W*i +: COV_W])));
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (writeback_high || writeback_low || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    write_data <= write_sums;
   end
 
   // READOUT SCHEDULE
@@ -752,8 +770,8 @@ module cov_unit
   assign readout_first = start_due || (cov_valid && beat_kind == BEAT_STATUS && waiting_valid);
   assign readout_cov0 = readout_first || (cov_valid && fresh && beat_kind == BEAT_DATA && beat_index == 3'd4 && !last_subband);
   assign readout_cov1 = cov_valid && fresh && beat_kind == BEAT_DATA && beat_index == 3'd0;
-  assign cov0_enable = (writeback_capture && !symbol_first) || writeback_low || (readout_cov0 && !writeback_busy);
-  assign cov1_enable = writeback_read || writeback_high || (readout_cov1 && !writeback_busy);
+  assign cov0_enable = (writeback_capture && !symbol_first) || writeback_last || (readout_cov0 && !writeback_busy);
+  assign cov1_enable = writeback_read || writeback_low || (readout_cov1 && !writeback_busy);
 
   always_comb begin
     if (writeback_read || writeback_capture) begin
@@ -785,7 +803,7 @@ module cov_unit
   sram_64x256 u_cov0 (
     .clk        (cov0_clock),
     .enable     (cov0_enable),
-    .write      (writeback_low && reset_n),
+    .write      (writeback_last && reset_n),
     .address    (cov0_address),
     .write_data (write_data),
     .read_data  (cov0_read_data)
@@ -794,7 +812,7 @@ module cov_unit
   sram_64x256 u_cov1 (
     .clk        (cov1_clock),
     .enable     (cov1_enable),
-    .write      (writeback_high && reset_n),
+    .write      (writeback_low && reset_n),
     .address    (cov1_address),
     .write_data (write_data),
     .read_data  (cov1_read_data)

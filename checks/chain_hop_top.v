@@ -1,0 +1,37 @@
+// Two neighbouring nodes of a chain, node_a driving node_b, timed on their Liberty models.
+module chain_hop_top (
+  clk,
+  ring_clk
+);
+  input clk;
+  input ring_clk;
+
+  wire [47:0] chain_data;
+  wire        chain_valid;
+  wire [63:0] bcast_data;
+  wire        bcast_valid;
+  wire [7:0]  ring_data;
+  wire        ring_valid;
+
+  irc_node node_a (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .chain_out_data  (chain_data),
+    .chain_out_valid (chain_valid),
+    .bcast_out_data  (bcast_data),
+    .bcast_out_valid (bcast_valid),
+    .ring_out_data   (ring_data),
+    .ring_out_valid  (ring_valid)
+  );
+
+  irc_node node_b (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .chain_in_data   (chain_data),
+    .chain_in_valid  (chain_valid),
+    .bcast_in_data   (bcast_data),
+    .bcast_in_valid  (bcast_valid),
+    .ring_in_data    (ring_data),
+    .ring_in_valid   (ring_valid)
+  );
+endmodule
