@@ -14,13 +14,14 @@ LOG_DIR     = $(BUILD_DIR)/logs
 RTL_FILES  := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC    = constraints/irc_node_func.sdc
 SHIFT_SDC   = constraints/irc_node_shift.sdc
+CHAIN_SDC   = constraints/irc_node_chain_in.sdc
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON   = $(OPENROAD) -no_splash -exit -threads $(THREADS) -python
 
 export DESIGN THREADS BUILD_DIR FLOW_HOME
 export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DONT_USE_CELLS
-export FUNC_SDC
+export FUNC_SDC CHAIN_SDC
 export FLOW_SCAN_FREE = 1
 
 # Each tool's whole output goes to its log; the tail is shown when it fails
@@ -111,11 +112,12 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha
 	@grep -h 'PLACE_REPORT' $(LOG_DIR)/4_3_place.log
 
 # CLOCK TREE
+# The chain_in minimum delays enter from here on: placement repairs setup alone
 CTS_VARS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CHAIN_OUT_REGISTERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
-  DONT_USE_CELLS
+  CHAIN_OUT_SETUP_MARGIN PORT_SKEW_TARGET CLOCK_DELAY_CELLS CTS_HOLD_MARGIN DONT_USE_CELLS
 export $(CTS_VARS)
-$(STAMP_DIR)/cts.sha: $(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC),$(CTS_VARS))
+$(STAMP_DIR)/cts.sha: $(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(CHAIN_SDC),$(CTS_VARS))
 
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 	$(call run,$(OPENROAD_RUN) flow/cts.tcl,$(LOG_DIR)/5_cts.log)
@@ -125,39 +127,42 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 ROUTE_VARS = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SLEW_MARGIN CAP_MARGIN
 export $(ROUTE_VARS)
-$(STAMP_DIR)/global_route.sha: $(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC),$(ROUTE_VARS))
+$(STAMP_DIR)/global_route.sha: $(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS))
 
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMP_DIR)/global_route.sha
 	$(call run,$(OPENROAD_RUN) flow/route.tcl,$(LOG_DIR)/5_1_global_route.log)
 	@grep -h 'PLACE_REPORT' $(LOG_DIR)/5_1_global_route.log
 
-# The detailed route session loads the slow corner alone for the chain_in hold repair
-$(STAMP_DIR)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl $(FUNC_SDC),$(ROUTE_VARS))
+# Detailed routing times nothing, so the constraints are no input of it
+$(STAMP_DIR)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/5_1_global_route.odb flow/common.tcl flow/detail_route.tcl,MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT)
 
 $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail_route.sha
-	$(call run,FLOW_CORNERS=slow SIGNOFF_ROLE=slow $(OPENROAD_RUN) flow/detail_route.tcl,$(LOG_DIR)/5_2_detail_route.log)
+	$(call run,$(OPENROAD_RUN) flow/detail_route.tcl,$(LOG_DIR)/5_2_detail_route.log)
 	@grep -h 'PLACE_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_2_detail_route.log | tail -3
 
 # ECO ON THE ROUTED DATABASE
-# Hold repaired once more on extracted wires, then routed again where cells were added. Not yet part of the
-# chain to the GDS: the finish stage reads the routed database.
+# Hold repaired once more on the extracted wires, then routed again where cells were added or moved
 export ECO_HOLD_MARGIN
-$(STAMP_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb flow/common.tcl flow/eco.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/eco.tcl $(FUNC_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN)
+$(STAMP_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN)
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call run,EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_routed.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/5_2_extract.log)
 	$(call run,$(OPENROAD_RUN) flow/eco.tcl,$(LOG_DIR)/5_3_eco.log)
 	@grep -h 'PLACE_REPORT\|ECO_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_3_eco.log | tail -6
 
 # FINISH
 export FILL_CELLS
-$(STAMP_DIR)/finish.sha: $(BUILD_DIR)/5_route.odb flow/common.tcl flow/finish.tcl FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/finish.tcl,FILL_CELLS)
+$(STAMP_DIR)/finish.sha: $(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/finish.tcl flow/extract.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/finish.tcl flow/extract.tcl,FILL_CELLS)
 
+# The final wires are extracted for the project's own timing checks; sign-off extracts its own
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
 	$(call run,$(OPENROAD_RUN) flow/finish.tcl,$(LOG_DIR)/6_finish.log)
+	$(call run,EXTRACT_DB=$(BUILD_DIR)/6_final.odb EXTRACT_SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/6_extract.log)
+	@grep -h 'PLACE_REPORT' $(LOG_DIR)/6_extract.log
 
 # The layout view is streamed from the DEF by KLayout with the kit's cell GDS; the SRAMs have no GDS of their own
 GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -192,7 +197,8 @@ check-floorplan-bad: | $(CHECK_DB)
 # Synthesis through global placement and scan, then the constraints of both modes, supplies, macros and floorplan
 ci-flow: $(BUILD_DIR)/4_2_scan.odb
 	@for mode in func shift; do \
-	  CI_SDC=constraints/irc_node_$$mode.sdc $(OPENROAD_RUN) flow/ci_checks.tcl > $(LOG_DIR)/ci_$$mode.log 2>&1; \
+	  sdc=constraints/irc_node_$$mode.sdc; [ $$mode = func ] && sdc="$$sdc $(CHAIN_SDC)"; \
+	  CI_SDC="$$sdc" $(OPENROAD_RUN) flow/ci_checks.tcl > $(LOG_DIR)/ci_$$mode.log 2>&1; \
 	  status=$$?; \
 	  grep -h 'CI_CHECK' $(LOG_DIR)/ci_$$mode.log; \
 	  if grep -h 'STA-03[0-9][0-9].*not found' $(LOG_DIR)/ci_$$mode.log; then \
@@ -202,8 +208,33 @@ ci-flow: $(BUILD_DIR)/4_2_scan.odb
 	done
 	$(MAKE) --no-print-directory check-floorplan
 
+# The chain_in window at SS, TT and FF on the final database with its extracted wires
+CHAIN_WINDOW_DB ?= $(BUILD_DIR)/6_final.odb
+CHAIN_WINDOW_SPEF ?= $(BUILD_DIR)/6_final.spef
+.PHONY: chain-window chain-window-bad
+chain-window: | $(CHAIN_WINDOW_DB)
+	@status=0; for role in slow typical fast; do \
+	  CHAIN_DB=$(CHAIN_WINDOW_DB) CHAIN_SPEF=$(CHAIN_WINDOW_SPEF) ROLE=$$role \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/chain_in_window.tcl > $(LOG_DIR)/chain_window_$$role.log 2>&1 \
+	    || status=1; \
+	  grep -h '^CHAIN_IN_WINDOW' $(LOG_DIR)/chain_window_$$role.log || { echo "CHAIN_IN_WINDOW FAIL $$role: no result"; status=1; }; \
+	done; exit $$status
+
+# Leads kinder than the derived ones must fail the check
+chain-window-bad: | $(CHAIN_WINDOW_DB)
+	! CHAIN_DB=$(CHAIN_WINDOW_DB) CHAIN_SPEF=$(CHAIN_WINDOW_SPEF) ROLE=slow CHAIN_SDC=tests/cases/chain_in_kind.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/chain_in_window.tcl > $(LOG_DIR)/chain_window_bad.log 2>&1
+	@grep -h '^CHAIN_IN_WINDOW' $(LOG_DIR)/chain_window_bad.log
+
 clean:
 	rm -rf $(BUILD_DIR)
+
+# LAYOUT PICTURE
+# The routed database is read as it stands, and a missing one stops the target because no stage is run for it
+.PHONY: picture
+picture:
+	@test -f $(BUILD_DIR)/6_final.odb || { echo "picture: $(BUILD_DIR)/6_final.odb not found, run the flow through finish first"; exit 1; }
+	$(OPENROAD) -no_splash -exit -threads 1 -python flow/layout_picture.py $(BUILD_DIR)/6_final.odb runs/routed.png
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -211,38 +242,104 @@ ci:
 	THREADS=$(THREADS) bash .ci/steps.sh
 
 # HAND-OFF VIEWS
-.PHONY: views signoff
+# Each corner's timing model and extracted wires are written in a session of their own
+VIEWS_DIR = $(BUILD_DIR)/views
+STA      ?= sta
+export TYPICAL_LIBS
+.PHONY: views signoff check-views check-views-bad check-hop check-hop-bad
 views: $(BUILD_DIR)/6_final.gds
-	$(call run,env -u FLOW_SCAN_FREE FLOW_CORNERS=slow $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_slow.log)
-	$(call run,env -u FLOW_SCAN_FREE FLOW_CORNERS=fast $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_fast.log)
-	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/irc_node.gds
-	cp constraints/irc_node_func.sdc constraints/irc_node_shift.sdc $(BUILD_DIR)/views/
-	@ls $(BUILD_DIR)/views
+	$(call run,env -u FLOW_SCAN_FREE VIEWS_CORNER=ss $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_ss.log)
+	$(call run,env -u FLOW_SCAN_FREE VIEWS_CORNER=tt $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_tt.log)
+	$(call run,env -u FLOW_SCAN_FREE VIEWS_CORNER=ff $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_ff.log)
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/irc_node.gds
+	cp $(FUNC_SDC) $(CHAIN_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# The views read back against the RTL ports, the floorplan settings and the routed database's timing at each corner
+VIEWS_CHECK = $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DIR)/6_final.odb \
+  --def $(BUILD_DIR)/6_final.def --work $(BUILD_DIR)/views_check --openroad $(OPENROAD) --yosys $(YOSYS) --threads $(THREADS)
+check-views:
+	$(VIEWS_CHECK)
+
+# An abstract with a south pin and a west pin swapped must fail on the pin sides
+check-views-bad:
+	@mkdir -p $(BUILD_DIR)/views_check
+	sed -f tests/cases/views_bad_lef.sed $(VIEWS_DIR)/irc_node.lef > $(BUILD_DIR)/views_check/irc_node_bad.lef
+	! $(VIEWS_CHECK) --layout-only --lef $(BUILD_DIR)/views_check/irc_node_bad.lef > $(BUILD_DIR)/views_check/bad.log
+	@cat $(BUILD_DIR)/views_check/bad.log
+	grep -q '^VIEWS_CHECK FAIL pin_sides' $(BUILD_DIR)/views_check/bad.log
+
+# Two nodes joined by their chain, broadcast and ring ports, timed on the models: setup at SS, hold at every corner
+HOP_SKEW   ?= 25
+HOP_FOLDER ?= $(BUILD_DIR)/chain_hop
+check-hop:
+	@mkdir -p $(HOP_FOLDER)
+	@status=0; \
+	for corner in ss tt ff; do \
+	  HOP_CORNER=$$corner HOP_SKEW=$(HOP_SKEW) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) checks/chain_hop.tcl > $(HOP_FOLDER)/hop_$$corner.log 2>&1 || status=1; \
+	  grep -h '^CHAIN_HOP \(PASS\|FAIL\)' $(HOP_FOLDER)/hop_$$corner.log || { tail -5 $(HOP_FOLDER)/hop_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# 150 ps between the clock pins is beyond the allowance, so a hop must miss
+check-hop-bad:
+	! $(MAKE) --no-print-directory check-hop HOP_SKEW=150 HOP_FOLDER=$(BUILD_DIR)/chain_hop_bad
+	grep -q '^CHAIN_HOP FAIL .*: worst slack' $(BUILD_DIR)/chain_hop_bad/hop_*.log
 
 # SIGN-OFF
 # The whole run from this checkout: every stage, the sign-off command and the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did
+SIGNOFF_CHECKS = \
+  "env -u FLOW_SCAN_FREE signoff run signoff/irc_node.toml -j $(THREADS)" \
+  "checks/four_state/run.sh" \
+  "checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v" \
+  "$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb" \
+  "$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/utilization.py $(BUILD_DIR)/6_final.odb --max 70" \
+  "$(MAKE) --no-print-directory chain-window" \
+  "$(MAKE) --no-print-directory check-views" \
+  "$(MAKE) --no-print-directory check-hop" \
+  "$(MAKE) --no-print-directory power-ratios"
 signoff: views
-	env -u FLOW_SCAN_FREE signoff run signoff/irc_node.toml -j $(THREADS)
-	checks/four_state/run.sh
-	checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v
-	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb
-	$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/utilization.py $(BUILD_DIR)/6_final.odb --max 70
-	$(MAKE) --no-print-directory power-ratios
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; sh -c "$$check" || { echo "== FAILED: $$check"; status=1; }; \
+	done; exit $$status
 
 # POWER RATIOS
-# The three workloads on the final netlist, their reports at TT with the extracted wires of the views, and
-# the two ratios against full load
-POWER_RUNS = workload idle partial
-POWER_FOLDER = $(BUILD)/checks/power
-export TYPICAL_LIBS
-.PHONY: power-ratios
+# The three workloads on the final netlist, their reports at TT with extracted wires and the two ratios against
+# full load; then the workload at SS with every SRAM at the 3 mW that the static drop takes. The target reads
+# the database, netlist and SPEF it is given and builds none of them. POWER_EXCERPTS=runs/power rewrites the
+# committed excerpts, with POWER_DESIGN naming the run that built the database.
+POWER_DB       ?= $(BUILD_DIR)/6_final.odb
+POWER_NETLIST  ?= $(BUILD_DIR)/6_final.v
+POWER_SPEF     ?= $(BUILD_DIR)/views/irc_node_tt.spef
+POWER_DESIGN   ?= $(POWER_DB)
+POWER_FOLDER   ?= $(BUILD)/checks/power
+POWER_EXCERPTS ?= $(POWER_FOLDER)/excerpts
+POWER_RUNS      = workload idle partial
+export TYPICAL_LIBS POWER_FOLDER
+power_report = env -u FLOW_SCAN_FREE POWER_CORNER=$(2) POWER_VCD=$(POWER_FOLDER)/$(1).vcd POWER_REPORT=$(POWER_FOLDER)/$(3) \
+  POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/power_reports.tcl > $(POWER_FOLDER)/$(3).log 2>&1 \
+  || { tail -5 $(POWER_FOLDER)/$(3).log; exit 1; }
+.PHONY: power-ratios power-ratios-bad
 power-ratios:
-	@test -f $(BUILD_DIR)/views/irc_node.spef || { echo "power-ratios: no extracted wires, run make views first"; exit 1; }
-	checks/power_sim.sh $(BUILD_DIR)/6_final.v $(POWER_RUNS)
-	for run in $(POWER_RUNS); do \
-	  POWER_DB=$(BUILD_DIR)/6_final.odb POWER_SPEF=$(BUILD_DIR)/views/irc_node.spef POWER_VCD=$(POWER_FOLDER)/$$run.vcd \
-	    POWER_REPORT=$(POWER_FOLDER)/$$run.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/power_reports.tcl > $(POWER_FOLDER)/$$run.report.log 2>&1 \
-	    || { tail -5 $(POWER_FOLDER)/$$run.report.log; exit 1; }; \
+	@for file in $(POWER_DB) $(POWER_NETLIST) $(POWER_SPEF); do \
+	  test -f $$file || { echo "power-ratios: $$file not found"; exit 1; }; \
 	done
-	$(PYTHON) checks/power_ratio.py $(foreach run,$(POWER_RUNS),$(POWER_FOLDER)/$(run).rpt)
+	checks/power_sim.sh $(POWER_NETLIST) $(POWER_RUNS)
+	for run in $(POWER_RUNS); do $(call power_report,$$run,TT,$$run.rpt); done
+	$(call power_report,workload,SS,workload.ss.rpt)
+	$(PYTHON) checks/power_total.py $(POWER_FOLDER)/workload.ss.rpt > $(POWER_FOLDER)/total.txt; \
+	  status=$$?; cat $(POWER_FOLDER)/total.txt; exit $$status
+	$(PYTHON) checks/power_ratio.py $(foreach run,$(POWER_RUNS),$(POWER_FOLDER)/$(run).rpt) > $(POWER_FOLDER)/ratios.txt; \
+	  status=$$?; cat $(POWER_FOLDER)/ratios.txt; \
+	  $(PYTHON) checks/power_excerpt.py $(POWER_FOLDER) $(POWER_EXCERPTS) --design "$(POWER_DESIGN)" \
+	    --netlist $(POWER_NETLIST) || exit 1; \
+	  exit $$status
+
+# Both scripts must fail on the bad inputs: the idle run of the case is above its limit, and its full-load report
+# is not at SS
+power-ratios-bad:
+	! $(PYTHON) checks/power_ratio.py $(foreach run,$(POWER_RUNS),tests/cases/checks_power_ratio/$(run).rpt)
+	! $(PYTHON) checks/power_total.py tests/cases/checks_power_ratio/workload.rpt

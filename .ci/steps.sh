@@ -48,6 +48,9 @@ step early signoff run signoff/irc_node.toml --early build/irc_node/4_2_scan.odb
 # THE FLOORPLAN CHECK FAILS ON ITS BAD INPUT
 step floorplan_bad_input make check-floorplan-bad THREADS="$threads"
 
+# THE POWER CHECKS FAIL ON THEIR BAD INPUTS
+step power_bad_input make power-ratios-bad
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

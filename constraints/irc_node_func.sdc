@@ -50,21 +50,10 @@ set_output_delay {*}$core_clock -max 400 [get_ports {cov_data cov_valid}]
 set_output_delay {*}$core_clock -min 0 [get_ports {cov_data cov_valid}]
 
 # CHAIN
-# The upstream node launches chain_out from a short branch (about 110 ps at SS) while our mean register
-# sits near 310 ps, so its data may arrive up to 200 ps ahead of our mean edge. Both insertions roughly halve
-# at FF and the lead with them. The flow's sessions with both corners loaded take the fast figure, and its
-# detailed-route session loads the slow corner alone and repairs hold against the slow figure.
-if {[info exists ::SIGNOFF_ROLE]} {
-  set corner_role $::SIGNOFF_ROLE
-} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
-  set corner_role $::env(SIGNOFF_ROLE)
-} else {
-  set corner_role fast
-}
-set chain_lead [dict get {slow 200 typical 150 fast 100} $corner_role]
-
+# The upstream node launches chain_out from a short branch at its clock pin, so its data reaches chain_in ahead
+# of our mean edge. The minimum input delay that this lead gives depends on the built tree and the corner, and is
+# set in its own file.
 set_input_delay {*}$core_clock -max 650 [get_ports chain_in_*]
-set_input_delay {*}$core_clock -min [expr {-$chain_lead}] [get_ports chain_in_*]
 
 # The next node counts chain_out from our clock pin, so the tree's insertion is part of the budget
 set_output_delay -clock clk -max 650 [get_ports chain_out_*]

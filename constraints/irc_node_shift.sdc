@@ -35,13 +35,17 @@ foreach chain {0 1 2 3 4 5 6 7} {
   lappend core_scan_out scan_out\[$chain\]
 }
 set core_inputs [get_ports [concat ant_* rec_* chain_in_* bcast_in_* cov_ready $core_scan_in]]
-set core_outputs [get_ports [concat chain_out_* bcast_out_* cov_data cov_valid $core_scan_out]]
+set core_outputs [get_ports [concat bcast_out_* cov_data cov_valid $core_scan_out]]
 set core_clock [at_mean_arrival clk]
 
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# The next node counts chain_out from our clock pin in shift too, as in function
+set_output_delay -clock clk -max 4000 [get_ports chain_out_*]
+set_output_delay -clock clk -min 0 [get_ports chain_out_*]
 
 # RING PORTS
 set ring_inputs [get_ports {ring_in_* scan_in[8]}]

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. Every fault of those two
 readings failed the plan as first written. A third reading took the changes of
-the second layout pass. The fixes are in the specification; the last column
+the second layout pass, and the changes after RTL freeze were read the same
+way. The fixes are in the specification; the last column
 names the bench run (``+test=NAME``) or flow run that covers each one.
 
 First review
@@ -251,3 +252,46 @@ gates' subtrees. The figures are from the clock-tree database of 49e81ec.
      - The rule is read as applying to logic cells; the clock buffers are
        SLVT for insertion delay, which T1 needs.
      - ``checks/slvt_share.py``
+
+Changes after freeze
+--------------------
+
+Each change after the RTL freeze at 49e81ec answers a report of the second
+pass. The RTL changes keep every port's cycle behaviour; the bench, the model's
+cases and sign-off's ``bench``, ``coverage`` and ``mutants`` were run again on
+them, and ``equiv`` and ``rtl`` in the whole sign-off run of the third pass
+(``runs/third-pass.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Setup -20.9 ps at SS into the write data of COV0 and COV1 (second
+       pass, 84 endpoints): in one cycle the accumulator is saturated,
+       selected between two entries, added to the old word through a 35-bit
+       ripple of majority cells, saturated again and driven to both SRAMs,
+       whose typical-only view carries a 10% derate. Moving the first
+       saturation to the accumulator's input left -14.1 ps at the clock tree,
+       now from the select register.
+     - medium
+     - The accumulators store the saturated sum, and the sums for the SRAMs
+       are registered one cycle before each write (COV1 in cycle FOLD + 5 of
+       the element, COV0 one cycle later). The write-back keeps the readout
+       off the memories one cycle longer, which no port shows.
+     - all bench runs (``errors`` for the readout against write-backs);
+       sign-off ``slack``, ``equiv``, ``rtl``
+   * - C2
+     - Scan chains ordered only by position hop between clock-gate subtrees
+       whose insertion differs by up to 100 ps at SS; with the hold margin
+       nearly every shift hop took a buffer (17,343 buffers named for hold in
+       the second pass, 10,087 of their chains ending on a scan input).
+     - medium
+     - Each chain keeps the flops of one clock gate together, and the groups
+       follow one another in serpentine order (``flow/scan_stitch.py``).
+     - ``checks/scan_shift``; hold buffer counts in ``runs/third-pass.rst``

@@ -426,6 +426,12 @@ one on ``ring_clk``, ports ``scan_in[8:0]`` and ``scan_out[8:0]``. In
 ``scan_mode`` the reset synchronizers are bypassed; their four flops are not on
 the chains, and no chain ends on a synchronizer's first stage.
 
+Each chain keeps the flops of one clock gate together, in serpentine order,
+and the gates' groups follow one another in serpentine order of their centres.
+Neighbours on a chain then share a subtree, so a shift hop sees little skew and
+needs no hold buffer. In shift, ``chain_out`` is timed from the clock pin as in
+the functional mode, and every other port against the mean clock arrival.
+
 Floorplan
 ---------
 
@@ -481,35 +487,41 @@ at SS), the output buffer into 10 fF (about 70 ps) and 30 ps of uncertainty,
 all with 5% derating, leave about 170 ps for insertion, against 250 to 350 ps
 for the balanced tree.
 
-The balanced tree is built by the flow from a BUFx16f root buffer at the pin,
-with SLVT buffers and clock wires estimated on M5. The unit, lane and SRAM
-gates are sinks of the top tree. Their own subtrees are not balanced against
-the ungated registers, because doing so put chains of up to 15 delay buffers
-ahead of every ungated register and raised the mean insertion at SS from about
-350 to 510 ps. The hold buffers that the remaining skew needs are cheaper than
-the insertion, since every picosecond of insertion costs the ``chain_in``
-window about 0.2 ps through the 5% derate on both clock paths.
+The balanced tree is built by the flow with SLVT buffers and clock wires
+estimated on M5, and its BUFx16f root buffer is moved to the first row inside
+the ``clk`` pin, so that the port drives the root buffer alone. The unit, lane
+and SRAM gates are sinks of the top tree. Their own subtrees are not balanced
+against the ungated registers, because doing so put chains of up to 15 delay
+buffers ahead of every ungated register and raised the mean insertion at SS
+from about 350 to 510 ps. The ungated port registers that the tree leaves more
+than 40 ps ahead of the mean at either corner get delay buffers on their own
+clock pins, since sign-off holds port registers within 50 ps of the mean and a
+deeper tree would raise the mean.
 
 The ``chain_out`` registers hang on two buffers of their own, each under the
 registers of one half of the pin group, so that the clock slew at the far
-registers stays under the 60 ps limit.
+registers stays under the 60 ps limit. Both are fed from the root buffer
+through delay buffers, added one at a time while the ``chain_out`` setup slack
+on placement estimates stays positive. A later launch widens the next node's
+``chain_in`` window by as much as it delays the earliest change.
 
-The upstream node's early branch makes ``chain_in`` arrive ahead of the mean
-clock edge: by about 200 ps at SS, 150 ps at TT and 100 ps at FF, since both
-insertions shrink at the faster corners. The minimum input delay of
-``chain_in_*`` is set for each corner accordingly. The flow repairs hold with
-both corners loaded against the FF figure, and once more, in its detailed-route
-session, with the slow corner alone against the SS figure.
+The upstream node's early branch makes ``chain_in`` arrive ahead of our mean
+clock edge. The lead *L* is our mean insertion *M* less the earliest
+``chain_out`` change *E* at the upstream pin, plus the skew *A* allowed between
+the ``clk`` pins of adjacent nodes (25 ps), and the minimum input delay of
+``chain_in_*`` is -*L* at each corner. *E* is taken from this block's own
+tree, early-derated, at the smallest load of a hop, 10 fF, which the
+integration notes require of the chip. Sessions that load several corners take
+the largest of the three leads. ``checks/chain_in_window.tcl`` derives the
+leads on the routed database at SS, TT and FF and fails when a figure in the
+constraints is smaller.
 
-The hold buffers' delay must stay within the setup budget. With the 5% derate
-on both clock paths and no reconvergence credit between the reference register
-and the capture register, the window for the input path's delay at SS is
-about 56 - 0.2 I ps for a mean insertion of I ps (setup time 20 ps, hold time
-10 ps). It closes above a mean insertion of about 280 ps. With the mean of
-about 350 ps that the flow builds, the -200 ps figure cannot be met at SS, and
-the miss stands in the open list. Clocking the ``chain_in`` capture registers
-from an early branch at the west pins, like ``chain_out``, would open the
-window again.
+The window for the delay of the input path is bounded by hold at each corner
+and by setup at SS, where the budget counts from the mean. Its width does not
+depend on where the capture registers are clocked, since moving them earlier
+gives hold what it takes from setup, but it shrinks with the mean insertion
+and grows with the upstream launch. Hold at FF and setup at SS bind together:
+the buffers that hold needs at FF are about twice as slow at SS.
 
 Every other port is timed against the mean clock arrival at the registers:
 450 ps outside for ``ant_*`` and ``rec_*``, 500 ps for the broadcast, 400 ps

@@ -5,7 +5,9 @@ read_db $build_dir/4_2_scan.odb
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set failures 0
 set sdc $::env(CI_SDC)
-read_sdc $sdc
+foreach file $sdc {
+  read_sdc $file
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -23,12 +23,18 @@ proc read_physical {} {
   }
 }
 
+# The chain_in minimum delays come from the built tree and stand in a file of their own
+proc read_constraints {} {
+  read_sdc $::env(FUNC_SDC)
+  read_sdc $::env(CHAIN_SDC)
+}
+
 proc load_design {odb {tree_built 0}} {
   read_db $odb
   if {$tree_built} {
     set ::clock_tree_built 1
   }
-  read_sdc $::env(FUNC_SDC)
+  read_constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -71,7 +71,16 @@ CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_GATE_CLUSTER_SIZE = 16
 CTS_GATE_CLUSTER_DIAMETER = 60
 CHAIN_OUT_REGISTERS = u_chain.chain_out_*
-HOLD_SLACK_MARGIN = 25
+# chain_out launches as late as its output setup slack allows, less this margin. It is judged on placement
+# estimates before hold repair, which read the slack 31 to 45 ps smaller than the routed wires of the second pass.
+CHAIN_OUT_SETUP_MARGIN = 0
+# Port registers further ahead of the mean than this get delay on their clock pins (sign-off allows 50 ps). The
+# chain_in registers are among them, and every picosecond that they lose toward the mean narrows their window.
+PORT_SKEW_TARGET = 40
+# Delay cells for clock pins, slowest first
+CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+CTS_HOLD_MARGIN = 10
+HOLD_SLACK_MARGIN = 15
 HOLD_MAX_BUFFER_PERCENT = 40
 
 # ROUTING
@@ -82,7 +91,7 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # ECO
 # Extracted wires are close to sign-off's, so the last hold repair keeps a smaller margin
-ECO_HOLD_MARGIN  = 10
+ECO_HOLD_MARGIN  = 5
 
 # FINISH
 # One set a Vt, since a filler must match the implant of its neighbours

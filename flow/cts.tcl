@@ -17,12 +17,30 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# ROOT BUFFER AT THE CLOCK PIN
+# The port then drives the root buffer's input alone, and the trunk starts from the strong root buffer. Both
+# the mean insertion and the chain_out launch follow it, so it sits in the first row inside the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_net [[$block findBTerm clk] getNet]
+set root_loads [$port_net getITerms]
+if {[llength $root_loads] != 1} {
+  error "clk drives [llength $root_loads] cells after the tree is built, expected the root buffer alone"
+}
+set root_buffer [[lindex $root_loads 0] getInst]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_width [[$root_buffer getMaster] getWidth]
+set root_x [expr {[$core xMax] - $root_width - 2 * $dbu}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$root_buffer setLocation $root_x $root_y
+$root_buffer setPlacementStatus PLACED
+set root_net [[$root_buffer findITerm Y] getNet]
+
 # CHAIN OUTPUT BRANCH
 # The chain_out registers time against the clock pin, so they leave the balanced tree for short branches fed
-# straight from the root net beside the clk port. Two buffers, each under half of the registers sorted by
-# height, keep the clock slew at the far registers under the limit.
-set block [ord::get_db_block]
-set root_net [[$block findBTerm clk] getNet]
+# straight from the root buffer. Two buffers, each under half of the registers sorted by height, keep the
+# clock slew at the far registers under the limit.
 set branch_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set chain_registers {}
 foreach register [get_cells -filter "ref_name =~ SDFH*" $::env(CHAIN_OUT_REGISTERS)] {
@@ -33,6 +51,7 @@ set chain_registers [lsort -real -index 1 $chain_registers]
 set count [llength $chain_registers]
 set half [expr {($count + 1) / 2}]
 set leaf_nets {}
+set branch_buffers {}
 foreach branch {0 1} {
   set group [lrange $chain_registers [expr {$branch * $half}] [expr {$branch * $half + $half - 1}]]
   set branch_buffer [odb::dbInst_create $block $branch_master chain_out_clock_buffer_$branch]
@@ -40,6 +59,7 @@ foreach branch {0 1} {
   $branch_net setSigType CLOCK
   [$branch_buffer findITerm A] connect $root_net
   [$branch_buffer findITerm Y] connect $branch_net
+  lappend branch_buffers $branch_buffer
   set x 0
   set y 0
   foreach entry $group {
@@ -83,19 +103,165 @@ puts "CTS_REPORT chain_out branches: $count registers on two buffers, $removed i
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_constraints
 estimate_parasitics -placement
+
+# CHAIN OUTPUT LAUNCH DELAY
+# Each picosecond that chain_out launches later widens the chain_in window of the next node, so buffers go ahead
+# of both branch buffers while the chain_out setup slack stays above its margin: at each step the slowest of the
+# delay cells that keeps it.
+set chain_outputs [get_ports chain_out_*]
+proc chain_out_setup_slack {} {
+  estimate_parasitics -placement
+  set path [lindex [find_timing_paths -to $::chain_outputs -path_delay max -group_path_count 1] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
+proc feed_branches {net} {
+  foreach branch_buffer $::branch_buffers {
+    set term [$branch_buffer findITerm A]
+    $term disconnect
+    $term connect $net
+  }
+}
+set slack [chain_out_setup_slack]
+puts [format "CTS_REPORT chain_out setup slack %.1f ps before the launch delay" $slack]
+set delays {}
+set placed 1
+while {$placed && [llength $delays] < 8} {
+  set placed 0
+  set feed [[[lindex $branch_buffers 0] findITerm A] getNet]
+  foreach master_name $::env(CLOCK_DELAY_CELLS) {
+    set index [llength $delays]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] chain_out_clock_delay_$index]
+    set delay_net [odb::dbNet_create $block chain_out_clock_delayed_$index]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    feed_branches $delay_net
+    $delay setLocation [expr {$root_x - ($index + 1) * 2 * $dbu}] $root_y
+    $delay setPlacementStatus PLACED
+    set trial [chain_out_setup_slack]
+    if {$trial >= $::env(CHAIN_OUT_SETUP_MARGIN)} {
+      lappend delays $master_name
+      set slack $trial
+      set placed 1
+      break
+    }
+    feed_branches $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+}
+puts [format "CTS_REPORT chain_out launch delayed by %d buffers (%s), setup slack %.1f ps (margin %s ps)" \
+  [llength $delays] [join $delays " "] [chain_out_setup_slack] $::env(CHAIN_OUT_SETUP_MARGIN)]
+report_checks -to $chain_outputs -path_delay max -format full_clock_expanded -digits 1
+
+# PORT REGISTER CLOCK DELAY
+# The tree leaves ungated registers ahead of the mean, which the gated ones set. Port registers more than
+# PORT_SKEW_TARGET ahead of it at any corner get delay buffers on their own clock pins; a deeper tree would
+# raise the mean insertion, which the chain_in window pays for.
+set skipped_inputs [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode scan_in*}]
+set inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[lsearch -exact $skipped_inputs $port] < 0} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [get_ports -filter "direction == output" *] {
+  if {![string match scan_out* [get_full_name $port]] && ![string match chain_out_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+# Registers reached from an input port or reaching an output port, each once, with its clock pin
+set clock_registers {}
+foreach register [all_registers -clock clk -cells] {
+  dict set clock_registers [get_full_name $register] 1
+}
+set port_registers {}
+foreach register [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+  set name [get_full_name $register]
+  if {![dict exists $clock_registers $name] || [string match $::env(CHAIN_OUT_REGISTERS) $name]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      dict set port_registers $name [list [sta::sta_to_db_inst $register] $pin]
+    }
+  }
+}
+set early_count 0
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set early {}
+  set worst_early 0.0
+  dict for {name entry} $port_registers {
+    lassign $entry inst pin
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk]} {
+      continue
+    }
+    set worst 0.0
+    dict for {corner time} [dict get $arrivals clk] {
+      set offset [expr {[sta::time_sta_ui $time] - [dict get $means $corner]}]
+      set worst [expr {min($worst, $offset)}]
+    }
+    set worst_early [expr {min($worst_early, $worst)}]
+    if {$worst < -$::env(PORT_SKEW_TARGET)} {
+      lappend early $inst
+    }
+  }
+  puts [format "CTS_REPORT round %d: %d port registers, %d ahead of the mean by more than %s ps, the earliest by %.1f ps" \
+    $round [dict size $port_registers] [llength $early] $::env(PORT_SKEW_TARGET) [expr {-$worst_early}]]
+  if {![llength $early]} {
+    break
+  }
+  foreach inst $early {
+    set term [$inst findITerm CLK]
+    set feed [$term getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CLOCK_DELAY_CELLS) 0]] port_clock_delay_$early_count]
+    set delay_net [odb::dbNet_create $block port_clock_delayed_$early_count]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $term disconnect
+    $term connect $delay_net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr early_count
+  }
+}
+puts "CTS_REPORT port register clock delay buffers: $early_count"
 detailed_placement
 estimate_parasitics -placement
 report_stage tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+# Hold gets a small margin here, since it is repaired again on the global routes
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage cts
 report_clock_skew
 report_clock_latency -clock clk > $build_dir/5_cts_latency.rpt
+
+# CHAIN INPUT LEADS
+# The leads that the built tree gives on placement estimates, at the smallest hop load of 10 fF that the integration
+# notes require; checks/chain_in_window.tcl judges them on the routed wires
+set_load 10 [get_ports chain_out_*]
+foreach corner $corners {
+  set path [lindex [find_timing_paths -to [get_ports chain_out_*] -path_delay min -corner $corner -group_path_count 1] 0]
+  set earliest [sta::time_sta_ui [$path data_arrival_time]]
+  set mean [mean_clock_arrival clk $corner]
+  puts [format "CTS_REPORT chain_in lead at %s: mean %.1f ps, earliest chain_out %.1f ps, lead %.1f ps with 25 ps of skew" \
+    $corner $mean $earliest [expr {$mean - $earliest + 25}]]
+}
+set_load 10 [get_ports chain_out_*]
 
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 -group_path_count 3 \
   > $build_dir/5_cts_setup.rpt

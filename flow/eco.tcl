@@ -6,35 +6,39 @@ set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAY
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 
 # ROUTED PARASITICS
-# The extractor annotates nothing by itself, so its SPEF is read back for each corner; ASAP7 has one RC set
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/5_3_routed.spef
+# Extracted in a session of its own (flow/extract.tcl): the extractor reorders the detailed wires that it reads,
+# and the router then took every net of the reordered database for new (912,723 violations after 30% of its
+# first pass).
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_3_routed.spef
+  read_spef -corner $corner $build_dir/5_2_routed.spef
 }
 report_stage routed
 
 # REPAIR
-# New nets keep the wire estimate of a net with no parasitics, which for hold buffers beside their loads is small
+# Every cell's master and place is kept, so that new, resized and moved cells can be found afterwards
 set block [ord::get_db_block]
-set masters [dict create]
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-# The resizer follows its changes in the global router, which needs routes of its own for every net. Setup is
-# not repaired here: resizing and rebuffering on the routed database crashed the resizer or stopped it on nets
-# whose routes the router could not rebuild around the detailed wires (RSZ-0074).
-global_route -congestion_iterations 30
+
+# A full global route here would drop every detailed wire, so the router starts from the saved guides
 global_route -start_incremental
+
+# Setup is repaired by swapping cells of the same footprint (other threshold voltages) alone, so no cell moves:
+# rebuffering and pin swaps on the routed database crashed the resizer or left nets that the router could not
+# rebuild (RSZ-0074) in the second pass.
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -match_cell_footprint
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+report_stage repaired
 
 # Only new and resized cells may move; every other cell keeps its place and its wires
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -44,31 +48,62 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The new and resized cells' nets lose their old wires, so that the detailed router routes them afresh
-set rerouted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+# WIRES TO REROUTE
+# Each net on a new, resized or moved cell loses its detailed wire, so that the router routes it afresh
+proc destroy_wires {insts} {
+  set count 0
+  foreach inst $insts {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
     }
   }
+  return $count
 }
-puts "ECO_REPORT nets to route again: $rerouted"
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+set rerouted [destroy_wires $changed]
+puts "ECO_REPORT cells changed: [llength $changed], nets to route again: $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_congestion.rpt
-detailed_route \
-  -output_drc $build_dir/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
+if {![llength $changed]} {
+  write_db $build_dir/5_3_eco.odb
+  exit
 }
-report_stage eco
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That cell's
+# nets lose their wires too, and the router runs again.
+set attempt 1
+while {[catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error "ECO detailed route failed: $message"
+  }
+  set stuck {}
+  foreach {match inst_name} [regexp -all -inline {([^\s/]+)/[^\s/]+} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      lappend stuck $inst
+    }
+  }
+  if {![llength $stuck]} {
+    error "ECO detailed route: no cell named in: $message"
+  }
+  puts "ECO_REPORT pin without access point, [destroy_wires $stuck] more nets to route again"
+  incr attempt
+}
+
 write_db $build_dir/5_3_eco.odb

@@ -44,6 +44,41 @@ def clock_port(flop):
     sys.exit(f"SCAN error: clock of {flop.getName()} does not come from a port")
 
 
+def gate_of(flop):
+    """The clock gate that the flop hangs from, through buffers; None for an ungated flop."""
+    net = flop.findITerm("CLK").getNet()
+    for _ in range(32):
+        driver = driver_of(net)
+        if driver is None or not hasattr(driver, "getInst"):
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            return inst.getName()
+        if not master.startswith(("BUF", "INV", "CKINV", "HB")):
+            return None
+        net = next(term for term in inst.getITerms() if term.isInputSignal()).getNet()
+    return None
+
+
+def by_gate(flops):
+    """Keeps the flops of one clock gate together, in serpentine order, with the groups themselves in serpentine
+    order of their centres. Neighbours in a chain then share a subtree, so a shift hop sees little skew."""
+    groups = {}
+    for flop in flops:
+        groups.setdefault(gate_of(flop), []).append(flop)
+    strip = int(5.4 * dbu)
+    def centre_key(members):
+        x = sum(flop.getLocation()[0] for flop in members) / len(members)
+        y = sum(flop.getLocation()[1] for flop in members) / len(members)
+        row = int(y // strip)
+        return (row, x if row % 2 == 0 else -x)
+    ordered = []
+    for gate in sorted(groups, key=lambda gate: centre_key(groups[gate])):
+        ordered += serpentine(groups[gate])
+    return ordered
+
+
 def serpentine(flops):
     """Orders flops in strips across the die, alternating direction, so neighbours in a chain sit close."""
     strip = int(5.4 * dbu)
@@ -91,7 +126,8 @@ if unknown:
     sys.exit(f"SCAN error: scan flops on clocks {sorted(unknown)}")
 
 # CHAINS
-# Core flops are cut into equal chains along one serpentine path; the ring domain forms the last chain.
+# Core flops are cut into equal chains along one path that keeps each clock gate's flops together; the ring domain
+# forms the last chain.
 # A chain never ends on a synchronizer's first stage, whose output must reach nothing but the second stage.
 # The chain_out registers get an early clock branch after the tree is built, so they close the last core chain,
 # where only the scan_out port follows them and no hold buffers are needed behind them.
@@ -99,7 +135,7 @@ core_chains = int(os.environ["SCAN_CORE_CHAINS"])
 pattern = os.environ["CHAIN_OUT_REGISTERS"]
 early = [flop for flop in domains[core_clock] if fnmatch.fnmatch(flop.getName(), pattern)]
 late = [flop for flop in domains[core_clock] if not fnmatch.fnmatch(flop.getName(), pattern)]
-ordered = serpentine(late) + serpentine(early)
+ordered = by_gate(late) + serpentine(early)
 size, extra = divmod(len(ordered), core_chains)
 bounds = [index * size + min(index, extra) for index in range(core_chains + 1)]
 chains = [ordered[start:end] for start, end in zip(bounds, bounds[1:])]

@@ -10,7 +10,7 @@ gds = "build/irc_node/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/irc_node_func.sdc"]
+sdc = ["constraints/irc_node_func.sdc", "constraints/irc_node_chain_in.sdc"]
 
 [[mode]]
 name = "shift"
