@@ -144,9 +144,9 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail_route.sha
 
 # ECO ON THE ROUTED DATABASE
 # Hold repaired once more on the extracted wires, then routed again where cells were added or moved
-export ECO_HOLD_MARGIN
+export ECO_HOLD_MARGIN CHAIN_OUT_ROUTED_MARGIN CHAIN_IN_SKEW_LIMIT
 $(STAMP_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN)
+	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN CHAIN_OUT_ROUTED_MARGIN CHAIN_IN_SKEW_LIMIT CLOCK_DELAY_CELLS)
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call run,EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_routed.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/5_2_extract.log)

@@ -27,7 +27,8 @@ set_timing_derate -late 1.05 -net_delay -data
 # HOPS
 # The wire of a hop is an assigned net delay, swept up to what the port budgets leave of the period:
 # 650 + 650 - 1000 ps on the chain, 500 + 500 - 1000 ps on the broadcast and nothing on the ring (8 + 8 - 20 ns).
-# Setup loads the hop with the 10 fF of the block's own budget, hold with node_b's pin alone.
+# Setup loads the hop with the 10 fF of the block's own budget. Hold loads the chain hop with the 10 fF that
+# the integration notes require as its smallest load, and the other hops with node_b's pin alone.
 set hops {chain 300 bcast 0 ring 0}
 set hop_pairs {}
 set hop_nets {}
@@ -68,14 +69,13 @@ set worst {}
 set failures 0
 foreach check $checks {
   set side [dict get {setup max hold min} $check]
-  set load [dict get {setup 10 hold 0} $check]
   foreach late_node {node_b node_a} {
     set_skew $late_node $skew
     foreach fraction {0 0.5 1} {
       set timed {}
       foreach {hop budget} $hops {
         set wire [expr {$fraction * $budget}]
-        set_wire $hop $wire $load
+        set_wire $hop $wire [expr {$check eq "setup" || $hop eq "chain" ? 10 : 0}]
         if {$fraction == 0 || $budget > 0} {
           lappend timed $hop $wire
         }

@@ -295,3 +295,20 @@ them, and ``equiv`` and ``rtl`` in the whole sign-off run of the third pass
      - Each chain keeps the flops of one clock gate together, and the groups
        follow one another in serpentine order (``flow/scan_stitch.py``).
      - ``checks/scan_shift``; hold buffer counts in ``runs/third-pass.rst``
+   * - C3
+     - The root buffer away from the ``clk`` pin (T3), the ungated port
+       registers up to 98 ps ahead of the mean (T4), and leads written before
+       the tree was built (T2). Derived from the tree at the smallest hop load,
+       the lead is about 120 ps at both SS and FF, and since the hold buffers
+       at FF are about twice as slow at SS, hold at FF binds against setup at
+       SS.
+     - high
+     - The root buffer stands at the pin and feeds the ``chain_out`` branches
+       through delay buffers, added while the output's setup slack allows (at
+       the tree and again on the extracted wires). Early port registers get
+       delay buffers on their own clock pins, and the ``chain_in`` capture
+       registers give back what keeps them within 45 ps of the mean. The leads
+       stand per corner in their own SDC, checked against the derivation. The
+       integration notes require a hop load of at least 10 fF.
+     - ``checks/chain_in_window.tcl`` at SS, TT and FF; sign-off ``slack`` and
+       ``clocks``; ``make check-hop``

@@ -92,6 +92,10 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 # ECO
 # Extracted wires are close to sign-off's, so the last hold repair keeps a smaller margin
 ECO_HOLD_MARGIN  = 5
+# On the extracted wires: the chain_out setup slack kept, and the chain_in capture registers' limit to the mean
+# (sign-off's is 50 ps)
+CHAIN_OUT_ROUTED_MARGIN = 10
+CHAIN_IN_SKEW_LIMIT = 45
 
 # FINISH
 # One set a Vt, since a filler must match the implant of its neighbours

@@ -25,6 +25,108 @@ foreach inst [$block getInsts] {
 # A full global route here would drop every detailed wire, so the router starts from the saved guides
 global_route -start_incremental
 
+# CHAIN CLOCK PINS
+# On the extracted wires, chain_out launches later while its setup slack stays above CHAIN_OUT_ROUTED_MARGIN,
+# and each chain_in capture register gives back clock delay while it stays within CHAIN_IN_SKEW_LIMIT of the
+# mean at every corner. Both widen the chain_in window of a hop, whose hold at FF and setup at SS bind together.
+set touched_nets {}
+proc chain_out_slack {} {
+  set path [lindex [find_timing_paths -to [get_ports chain_out_*] -path_delay max -group_path_count 1] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
+proc reconnect {term net} {
+  lappend ::touched_nets [$term getNet] $net
+  $term disconnect
+  $term connect $net
+}
+proc forget {net} {
+  set ::touched_nets [lsearch -all -inline -not -exact $::touched_nets $net]
+}
+set branch_buffers [list [$block findInst chain_out_clock_buffer_0] [$block findInst chain_out_clock_buffer_1]]
+set launch_delays {}
+set placed 1
+while {$placed && [llength $launch_delays] < 4} {
+  set placed 0
+  set slack [chain_out_slack]
+  set feed [[[lindex $branch_buffers 0] findITerm A] getNet]
+  set feed_driver [[lindex [lsearch -all -inline -not [lmap term [$feed getITerms] {
+    expr {[$term isOutputSignal] ? $term : ""}}] {}] 0] getInst]
+  foreach master_name $::env(CLOCK_DELAY_CELLS) {
+    set name chain_out_clock_eco_delay_[llength $launch_delays]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set delay_net [odb::dbNet_create $block ${name}_out]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    foreach branch_buffer $branch_buffers {
+      reconnect [$branch_buffer findITerm A] $delay_net
+    }
+    $delay setLocation {*}[$feed_driver getLocation]
+    $delay setPlacementStatus PLACED
+    if {[chain_out_slack] >= $::env(CHAIN_OUT_ROUTED_MARGIN)} {
+      lappend launch_delays $master_name
+      set placed 1
+      break
+    }
+    foreach branch_buffer $branch_buffers {
+      reconnect [$branch_buffer findITerm A] $feed
+    }
+    odb::dbInst_destroy $delay
+    forget $delay_net
+    odb::dbNet_destroy $delay_net
+  }
+}
+puts [format "ECO_REPORT chain_out launch delayed by %d more buffers (%s), setup slack %.1f ps" \
+  [llength $launch_delays] [join $launch_delays " "] [chain_out_slack]]
+
+proc clock_offset {pin means} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set worst 1e9
+  dict for {corner time} [dict get $arrivals clk] {
+    set worst [expr {min($worst, [sta::time_sta_ui $time] - [dict get $means $corner])}]
+  }
+  return $worst
+}
+set means {}
+foreach corner $corners {
+  dict set means $corner [mean_clock_arrival clk $corner]
+}
+set returned 0
+foreach register [get_fanout -from [get_ports chain_in_*] -endpoints_only -only_cells -flat] {
+  set inst [sta::sta_to_db_inst $register]
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL"} {
+    continue
+  }
+  set pin [lindex [lsearch -all -inline -not [lmap pin [get_pins -of_objects $register] {
+    expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : ""}}] {}] 0]
+  while 1 {
+    set net [$clock_term getNet]
+    set delay ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match port_clock_delay_* [[$term getInst] getName]]} {
+        set delay [$term getInst]
+      }
+    }
+    if {$delay eq "" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set upstream [[$delay findITerm A] getNet]
+    reconnect $clock_term $upstream
+    if {[clock_offset $pin $means] < -$::env(CHAIN_IN_SKEW_LIMIT)} {
+      reconnect $clock_term $net
+      break
+    }
+    [$delay findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    forget $net
+    odb::dbNet_destroy $net
+    incr returned
+  }
+}
+puts "ECO_REPORT chain_in capture registers: $returned clock delay buffers removed"
+
 # Setup is repaired by swapping cells of the same footprint (other threshold voltages) alone, so no cell moves:
 # rebuffering and pin swaps on the routed database crashed the resizer or left nets that the router could not
 # rebuild (RSZ-0074) in the second pass.
@@ -77,6 +179,12 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted [destroy_wires $changed]
+foreach net [lsort -unique $touched_nets] {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
 puts "ECO_REPORT cells changed: [llength $changed], nets to route again: $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 if {![llength $changed]} {

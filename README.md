@@ -69,29 +69,32 @@ kept FOLD = 8, the smallest netlist of the four values allowed.
 | `model/` | bit-exact Python reference model and the generator of the bench cases |
 | `tb/` | self-checking testbench, the clock-gate monitor bound into it by the local and CI runs, and simulation models of the SRAM macros and the clock gate |
 | `tests/cases/` | generated bench cases (committed with their generator) and bad inputs of the project's checks |
-| `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | OpenROAD Tcl stages and Python-on-OpenDB scripts: synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, finish |
-| `checks/` | the project's own checks: four-state reset, scan shift, power ratios, SLVT share, utilization |
+| `constraints/` | SDC for the modes `func` and `shift`, and the `chain_in` minimum delays of `func` in a file of their own |
+| `flow/` | OpenROAD Tcl stages and Python-on-OpenDB scripts: synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, finish, views, layout picture |
+| `checks/` | the project's own checks: four-state reset, scan shift, power reports and ratios, SLVT share, utilization, `chain_in` window, views read-back, chain hop on the views |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), and
-OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout and
-Python 3, with the ASAP7 platform of OpenROAD-flow-scripts read in place from
+OpenROAD, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus
+Verilog 13, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, four-state reset, flow through global placement with its checks, `signoff run --early`, floorplan check and its bad input |
-| `make place`, `make cts`, `make global-route`, `make route`, `make finish` | the flow up to each stage; each stage saves a database under `build/irc_node/` and is redone only when its inputs' content changes |
-| `make eco` | hold repair on the routed database with extracted wires, and its detailed route (not yet in the chain to the GDS; its detailed route does not yet converge, see `runs/second-pass.rst`) |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml` and the project's checks (its parts were run one by one in the second pass, not yet as one command) |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty for SS and FF (one corner a session), netlist, SPEF, SDC |
-| `make power-ratios` | the three power workloads on the final netlist, their reports at TT and the two ratios |
+| `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, four-state reset, flow through global placement with its checks, `signoff run --early`, the floorplan check and the power checks on their bad inputs |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow up to each stage; each stage saves a database under `build/irc_node/` and is redone only when its inputs' content changes. `make finish` reads the ECO stage's database |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml` and every project check below; each check runs even when an earlier one fails |
+| `make views` | hand-off views: GDS, LEF abstract, netlist, the SDC of each mode, and Liberty and SPEF for SS, TT and FF, one corner a session |
+| `make check-views`, `make check-views-bad` | the views read back against the RTL ports, pin sides and layers, the routed outline and the routed timing at each corner (within 3 ps); the bad target shows the check failing on an abstract with two pins swapped |
+| `make check-hop`, `make check-hop-bad` | two nodes joined by their chain, broadcast and ring ports, timed on the views with 25 ps of skew between their `clk` pins either way: setup at SS, hold at SS, TT and FF; the bad target shows it failing at 150 ps |
+| `make chain-window`, `make chain-window-bad` | the `chain_in` window at SS, TT and FF on the final database: the leads derived from the built tree against the constraints', and setup and hold; the bad target shows it failing on leads kinder than the derived ones |
+| `make power-ratios`, `make power-ratios-bad` | the three power workloads on the final netlist, their reports at TT and the two ratios, then full load at SS with 3 mW a SRAM; `POWER_EXCERPTS=runs/power` rewrites the committed excerpts |
+| `make picture` | the layout picture `runs/routed.png` from the final database |
 | `tb/run_local.sh [run]` | the bench runs locally with Verilator |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the model |
 
