@@ -201,10 +201,10 @@ the registers.
      - FF
      - Source
    * - mean clock arrival, as sign-off's ``clocks`` check takes it
-     - 309.1 ps
-     - 239.4 ps
-     - 203.3 ps
-     - pass3, ``clocks``
+     - 288.5 ps
+     - 227.8 ps
+     - 196.3 ps
+     - third pass, ``checks/chain_in_window.tcl`` (sign-off ``clocks``: 288.5 ps at SS)
    * - earliest register (``chain_out`` branch)
      - 52.0 ps
      - no view
@@ -225,11 +225,16 @@ the registers.
      - no view
      - 116.0 ps
      - second pass, Liberty
-   * - ``chain_in`` minimum input delay (lead *L*)
-     - -200 ps
-     - -150 ps
-     - -100 ps
-     - second pass, functional SDC
+   * - ``chain_in`` lead *L* derived from the tree at a 10 fF hop
+     - 106.4 ps
+     - 105.1 ps
+     - 107.3 ps
+     - third pass, ``checks/chain_in_window.tcl``
+   * - ``chain_in`` minimum input delay in the SDC
+     - -128 ps
+     - -127 ps
+     - -126 ps
+     - ``constraints/irc_node_chain_in.sdc``
    * - ``chain_in`` pin capacitance
      - 0.63 to 0.76 fF
      - no view
@@ -243,11 +248,14 @@ The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
 within 25 ps of each other, in either direction and at every corner. This is
 the allowance inside the ``chain_in`` lead: *L* is the node's mean arrival,
 less the earliest ``chain_out`` change at the upstream pin, plus 25 ps. The
-earliest change is taken at the lightest load a hop can have, one ``chain_in``
-pin with no wire (0.63 fF at SS), so any real wire only delays it. The leads of
-the second pass were set from early estimates, not from the built tree (Design
-review, third review, T2). They will be derived this way from the final tree
-at each corner. The ``ring_clk`` pins of adjacent nodes take the same 25 ps.
+earliest change is taken with 10 fF on the hop, and each ``chain_out`` net of
+the chip must carry at least 10 fF, wire and the next node's pin together: a
+lighter hop switches earlier and spends part of the allowance. The leads in the
+SDC must be at least the derived ones, which ``make chain-window`` checks. The
+``ring_clk`` pins of adjacent nodes take the same 25 ps.
+
+The second-pass rows come from the hand-off views of that pass; the views of
+the third pass were not written when these figures were recorded.
 
 The budgets outside the node, in the functional mode, are:
 
@@ -296,15 +304,15 @@ inverted.
      - Clock
      - Flops
      - Output
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
+   * - 0 to 1
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``clk``
-     - 1,414
+     - 1,442 each
      - as shifted in
-   * - 1 to 7
-     - ``scan_in[1:7]``, ``scan_out[1:7]``
+   * - 2 to 7
+     - ``scan_in[7:2]``, ``scan_out[7:2]``
      - ``clk``
-     - 1,413 each
+     - 1,441 each
      - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -312,8 +320,9 @@ inverted.
      - 487
      - inverted
 
-The lengths are those of the second pass, from its scan stitch and the scan
-shift check on its final netlist. Chain 7 ends on the ``chain_out`` registers.
+The lengths are those of the third pass, from its scan stitch. Each chain keeps
+the flops of one clock gate together. Chain 7 ends on the ``chain_out``
+registers.
 Scan ports are timed with 4 ns outside the node in shift.
 
 Placement

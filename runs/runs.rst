@@ -164,3 +164,73 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 81,997
      - 12,071
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - detailed placement
+     - -10.0
+     - -24
+     - -118.2
+     -
+     -
+     - 64,976
+     - 10,281
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - clock tree, hold repair (10 ps margin)
+     - -19.9
+     - -20
+     - -94.3
+     -
+     -
+     - 72,865
+     - 11,245
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - global route, setup repair
+     - 0.3
+     - 0
+     - -102.7
+     - 0
+     -
+     - 73,102
+     - 11,275
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - hold repair (15 ps margin), global route again
+     - -20.5
+     - -233
+     - -103.1
+     - 0
+     -
+     - 77,158
+     - 11,571
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - detailed route, extracted wires
+     - -25.1
+     - -210
+     - -95.0
+     -
+     - 0
+     - 77,158
+     - 11,571
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - ECO stage, repair on extracted wires
+     - -8.9
+     - -19
+     - -94.6
+     -
+     -
+     - 77,198
+     - 11,574
+   * - `Third pass <third-pass.rst>`_
+     - 4563157
+     - finished without the ECO stage, whole sign-off
+     - -25.1
+     - -210
+     - -84.2
+     -
+     - 0
+     - 73,250
+     - 11,457

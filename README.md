@@ -10,49 +10,54 @@ the root. On data symbols the node projects its samples, applies the whitening
 factor broadcast by the root and adds the result into the chain. It runs at
 1.0 GHz at the SS corner and takes one resource element every 8 cycles.
 
-![Routed node, M5 to M7: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge](runs/routed.png)
+![Routed node of the third pass before its ECO stage: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
 
-The routed database of the second full pass, RTL of commit 49e81ec (`runs/second-pass.rst`).
+The routed database of the third full pass before its ECO stage, RTL of commit 4563157 (`runs/third-pass.rst`).
 
 The design is **not signed off**. The whole sign-off run on the routed GDS of
-the second pass, in both modes at every corner, passes every check but two:
-`slack` (setup -20.9 ps at SS into the covariance SRAMs, hold on `chain_in`,
-small hold misses after routing, and the shift-mode hold of `chain_out`, whose
-limit misstates the requirement) and `clocks` (port skew of 103 ps). Each miss
-stands in `signoff/pending` with its figure and cause. Only SIGNOFF PASS is
-signed off.
+the third pass, taken before its ECO stage, in both modes at every corner,
+passes every check but two: `slack` (setup -25.1 ps at SS in the covariance
+lanes, and hold on `chain_in`) and `clocks` (port skew of 64.8 ps on four
+late port registers). Each miss stands in `signoff/pending` with its figure
+and cause. The ECO stage, now in the chain to the GDS, had not finished its
+detailed route when the pass was recorded. Only SIGNOFF PASS is signed off,
+and release 1.0 is not declared.
 
-**RTL freeze.** The RTL is frozen at commit 49e81ec. After it, an RTL change
-needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit 49e81ec. Two changes followed,
+each for a report of the second pass (Design review, changes after freeze):
+the covariance write-back (7a3fc99, 4563157).
 
 ## Targets and results
 
-Figures name their run; the commit is that of the RTL. "Second pass" is the
-whole sign-off run on the layout that `make finish` builds from the committed
-flow (`runs/second-pass.rst`), with its figures in `runs/signoff.csv`.
+Figures name their run; the commit is that of the RTL. "Third pass" is the
+whole sign-off run on the layout that the committed flow of d535faf builds up
+to detailed routing, finished without its ECO stage (`runs/third-pass.rst`).
+"Second pass" is `runs/second-pass.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | -20.9 ps (84 endpoints, covariance sums into COV0 and COV1) | second pass, sign-off `slack`, 49e81ec |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | `chain_in`: -80.2 ps at SS, -71.0 at TT, -42.8 at FF; elsewhere at most -29.4 ps at FF | second pass, sign-off `slack`, 49e81ec |
-| Hold in shift | 0 ps | -29.4 ps at FF; `chain_out` outputs -117.1 ps against the mean (limit questioned in `signoff/pending`) | second pass, sign-off `slack`, 49e81ec |
-| Port registers to the mean clock arrival | 50 ps | 103.0 ps at SS (60 of 566) | second pass, sign-off `clocks`, 49e81ec |
-| Clock slew | 60 ps at TT | passes | second pass, sign-off `clocks`, 49e81ec |
-| Throughput | at most 10.9 cycles per element | 8.000 (workload run) | second pass, sign-off `bench`, 49e81ec |
-| Chain and broadcast latency | 4 and 3 cycles | 4 and 3 in every bench run | second pass, sign-off `bench`, 49e81ec |
-| Placed cells | about 50,000 | 65,804 placed; 81,997 logic cells routed, with clock and hold buffers | `runs/second-pass.rst`, `checks/slvt_share.py`, 49e81ec |
-| Outline | 1.2:1, 54% starting utilization | 193.1 x 160.9 um core (1.200), 54.4% at global placement | second pass, floorplan and global placement, 49e81ec |
-| Routed utilization | | 62.4% of the core | `checks/utilization.py` on the final database, 49e81ec |
-| SLVT share | at most 32% of cells | 7.5% (LVT 17.5%, RVT 75.0%) | `checks/slvt_share.py` on the final database, 49e81ec |
-| Static IR drop | at most 3% per rail | passes, with 3 mW a SRAM | second pass, sign-off `ir`, 49e81ec |
-| Idle power | at most 15% of full load | 10.5% (1.95 of 18.49 mW) | `make power-ratios` on the final database, TT, extracted wires, 49e81ec |
-| Partial-load power | at most 45% of full load | 34.1% (6.31 mW) | as above |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; the six survivors fail the project's gate monitor | second pass, sign-off `mutants`; `runs/mutants.rst`, 49e81ec |
-| Coverage | 90% of lines and branches | passes | second pass, sign-off `coverage`, 49e81ec |
-| DRC, LVS, routing | no marker beyond a stock block's | pass | second pass, sign-off `drc`, `lvs`, `routing`, 49e81ec |
-| Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh`, 49e81ec |
-| Four-state reset | no unknown control output | passes | `checks/four_state/run.sh`, 49e81ec |
-| Block sign-off | SIGNOFF PASS | not reached: `slack` and `clocks` open | second pass, 49e81ec |
+| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | -25.1 ps (21 endpoints in the covariance lanes); the write-back into COV0 and COV1 (-20.9 ps in the second pass) now passes | third pass, sign-off `slack`, 4563157 |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | `chain_in`: -28.4 ps at SS, -64.2 at TT, -84.2 at FF; every other endpoint passes | third pass, sign-off `slack`, 4563157 |
+| Hold in shift | 0 ps | passes, `chain_out` timed from the clock pin | third pass, sign-off `slack`, 4563157 |
+| Port registers to the mean clock arrival | 50 ps | 64.8 ps at SS (4 of 566, late); 103.0 ps (60) in the second pass | third pass, sign-off `clocks`, 4563157 |
+| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps | not open: leads derived 106.4, 105.1, 107.3 ps; hold -36.2, -74.8, -96.1 ps | third pass, `checks/chain_in_window.tcl`, 4563157 |
+| Throughput | at most 10.9 cycles per element | 8.000 (workload run) | third pass, sign-off `bench`, 4563157 |
+| Chain and broadcast latency | 4 and 3 cycles | 4 and 3 in every bench run | third pass, sign-off `bench`, 4563157 |
+| Placed cells | about 66,000 (plan revised after the second pass) | 64,976 placed; 73,250 logic cells routed, with clock and hold buffers (81,997 in the second pass) | third pass, flow reports, 4563157 |
+| Outline | 1.2:1, 54% starting utilization, die at most 32,200 um2 | 193.1 x 160.9 um core (1.200), die 31,844 um2, 54.5% at global placement | third pass, floorplan and global placement, 4563157 |
+| Routed utilization | | 60.4% of the core | `checks/utilization.py` on the third-pass database, 4563157 |
+| SLVT share | at most 32% of cells | 9.1% of 73,250 cells | `checks/slvt_share.py` on the third-pass database, 4563157 |
+| Static IR drop | at most 3% per rail | 2.02% (14.1 mV), with 3 mW a SRAM | third pass, sign-off `ir`, 4563157 |
+| Idle power | at most 15% of full load | see `runs/power-reports.rst` | `make power-ratios`, TT, extracted wires |
+| Partial-load power | at most 45% of full load | see `runs/power-reports.rst` | as above |
+| Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` fail the project's gate monitor | third pass, sign-off `mutants`, 4563157 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 97.6% of branches | third pass, sign-off `coverage`, 4563157 |
+| DRC, LVS, routing | no marker beyond a stock block's | pass (0 router violations) | third pass, sign-off `drc`, `lvs`, `routing`, 4563157 |
+| Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh` on the third-pass netlist, 4563157 |
+| Four-state reset | no unknown control output | passes | `checks/four_state/run.sh`, 4563157 |
+| CI time | about 20 minutes | 13.4 minutes in a clean clone with an empty HOME, beside a detailed route | `.ci/run` on bb2a584 |
+| Full-load power | | 34.6 mW (sign-off `power`, workload run) | third pass, 4563157 |
+| Block sign-off | SIGNOFF PASS | not reached: `slack` and `clocks` open; `record` fails until a pass is recorded | third pass, 4563157 |
 
 The power figures rest on typical-only SRAM views and are estimates for the
 macros; the ratios count standard cells only.
