@@ -93,6 +93,11 @@ The figures moved little from the estimate on the clock-tree database
      - 18.491 mW
      - 10.5%
      - 34.1%
+   * - third pass, routed before its ECO stage (4563157)
+     - extracted
+     - 18.443 mW
+     - 11.5%
+     - 35.0%
 
 Sign-off's own ``power`` check in run pass3, on the same layout and
 workload, gives 18.749 mW for the three standard-cell groups, 1.4% more than
@@ -158,6 +163,11 @@ Not covered
   the same typical views.
 - Parasitics at SS: the kit has one extraction rule set, so the SS report
   reads the same SPEF as TT.
-- The database: these are the second pass's figures. The ECO stage, whose
-  detailed route has not completed, is not included, and the final database
-  has not been run yet.
+- The database: the figures quoted above in full are the second pass's. The
+  run was repeated on the routed database of the third pass before its ECO
+  stage, with its own extracted wires (``6_final.spef`` of that build): idle
+  2.122 mW, 11.5% of 18.443 mW, partial 6.448 mW, 35.0%, and 32.660 mW at SS
+  with 3 mW a SRAM, all three bench runs passing. The committed excerpts
+  under ``power/`` are that run's. The 0.17 mW rise in idle power has
+  not been traced to its cells. The ECO stage, whose detailed route
+  had not converged, is not included.

@@ -273,9 +273,11 @@ recorded again until a pass on the GDS of ``make finish`` is.
 
 The project's own checks on the same database: scan shift passes on all nine
 chains, the four-state reset passes, SLVT share 9.1% of 73,250 cells,
-utilization 60.4%; the ``chain_in`` window check fails as above.
+utilization 60.4%, the power ratios pass (idle 11.5%, partial 35.0%, 32.66 mW
+at SS with 3 mW a SRAM; ``power-reports.rst``), and the ``chain_in`` window
+check fails as above.
 
-Not run on this pass: ``make views`` and with it ``make check-views`` and
-``make check-hop`` (the views of the second pass pass the read-back check and
-miss the chain hold of the hop check, ``runs/power-reports.rst`` has the power
-reports), and no ``make signoff`` from a clean checkout.
+Not run on this pass: ``make views``, and with it ``make check-views`` and
+``make check-hop``; on the views of the second pass the read-back check passes
+and the hop check misses the chain hold (-62.2 ps at FF). No ``make signoff``
+ran from a clean checkout.

@@ -48,8 +48,9 @@ to detailed routing, finished without its ECO stage (`runs/third-pass.rst`).
 | Routed utilization | | 60.4% of the core | `checks/utilization.py` on the third-pass database, 4563157 |
 | SLVT share | at most 32% of cells | 9.1% of 73,250 cells | `checks/slvt_share.py` on the third-pass database, 4563157 |
 | Static IR drop | at most 3% per rail | 2.02% (14.1 mV), with 3 mW a SRAM | third pass, sign-off `ir`, 4563157 |
-| Idle power | at most 15% of full load | see `runs/power-reports.rst` | `make power-ratios`, TT, extracted wires |
-| Partial-load power | at most 45% of full load | see `runs/power-reports.rst` | as above |
+| Idle power | at most 15% of full load | 11.5% (2.12 of 18.44 mW) | `make power-ratios` on the third-pass database, TT, extracted wires, 4563157 |
+| Partial-load power | at most 45% of full load | 35.0% (6.45 mW) | as above |
+| Full-load power at SS, 3 mW a SRAM | | 32.66 mW | as above, at SS |
 | Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` fail the project's gate monitor | third pass, sign-off `mutants`, 4563157 |
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.6% of branches | third pass, sign-off `coverage`, 4563157 |
 | DRC, LVS, routing | no marker beyond a stock block's | pass (0 router violations) | third pass, sign-off `drc`, `lvs`, `routing`, 4563157 |
