@@ -2,8 +2,8 @@ Third full pass
 ===============
 
 The third pass rebuilt the layout from synthesis on the RTL of commit 4563157,
-with the flow of commit bb2a584 and the ECO stage in the chain to the GDS, and
-ran the whole sign-off on it. It takes the open classes of the second pass
+with the flow of commit bb2a584 and the ECO stage of d535faf in the chain to
+the GDS, and ran the whole sign-off on it. It takes the open classes of the second pass
 (``second-pass.rst``) one at a time.
 
 What changed
@@ -45,9 +45,12 @@ Storing the saturated sum in the accumulator (7a3fc99) removed the first
 saturation, but the clock tree of that netlist still read -14.1 ps on the same
 cone, now from the select register ``u_cov.writeback_low``. The sums are now
 registered one cycle before each write (4563157), so the add ends at a flop and
-the SRAM pins see a register and a short wire. The bench, the model's cases and
-sign-off's ``bench``, ``coverage`` and ``mutants`` passed on both changes
-(``build/signoff/rtlchange``, 5 of 5 checks, mutants in 359 s).
+the SRAM pins see a register and a short wire. All twelve bench runs, which check every
+output beat against the model's cases, passed on each change. Sign-off's
+``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` passed on the
+first (7a3fc99, mutants in 359 s), CI's function step on the flow commit after
+the second, and the whole sign-off of this pass, ``equiv`` and ``rtl``
+included, on the second.
 
 Clock tree, hold buffers and port registers
 -------------------------------------------
@@ -58,8 +61,8 @@ final database to its first other cell gave 11,723 chains, 10,087 of them
 ending on a scan input: the serpentine chains hopped between clock-gate
 subtrees whose insertion differs by up to 100 ps at SS. Grouping each chain by
 clock gate (C2) left 4,782 chains in the global-route database of this pass,
-1,561 of them on a scan input; the rest end on data pins, 2,672 of them in the
-contribution buffer, whose gated lanes are written from ungated registers.
+1,561 of them on a scan input; of the pins that the others end on, 2,672 are in
+the contribution buffer.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +284,14 @@ Not run on this pass: ``make views``, and with it ``make check-views`` and
 ``make check-hop``; on the views of the second pass the read-back check passes
 and the hop check misses the chain hold (-62.2 ps at FF). No ``make signoff``
 ran from a clean checkout.
+
+Next
+----
+
+- Put the derived leads in the SDC with a small margin (about 110 ps), which
+  gives ``chain_in`` hold back about 18 ps at every corner.
+- Copy ``first`` for each covariance lane, for the last setup class.
+- Give the four late sample-buffer port registers an earlier clock, and a
+  tree whose west half is not behind a long trunk from the east-edge root.
+- Find why the ECO stage's detailed route takes 25 minutes a pass and
+  converges slowly on 168 rerouted nets.

@@ -16,16 +16,18 @@ The routed database of the third full pass before its ECO stage, RTL of commit 4
 
 The design is **not signed off**. The whole sign-off run on the routed GDS of
 the third pass, taken before its ECO stage, in both modes at every corner,
-passes every check but two: `slack` (setup -25.1 ps at SS in the covariance
-lanes, and hold on `chain_in`) and `clocks` (port skew of 64.8 ps on four
-late port registers). Each miss stands in `signoff/pending` with its figure
-and cause. The ECO stage, now in the chain to the GDS, had not finished its
+passes every check but three: `slack` (setup -25.1 ps at SS in the covariance
+lanes, and hold on `chain_in`), `clocks` (port skew of 64.8 ps on four late
+port registers) and `record`, which compares with the figures recorded for the
+second pass. The first two stand in `signoff/pending` with their figures and
+causes; the record is taken again with the first pass on the GDS of `make
+finish`. The ECO stage, now in the chain to the GDS, had not finished its
 detailed route when the pass was recorded. Only SIGNOFF PASS is signed off,
 and release 1.0 is not declared.
 
-**RTL freeze.** The RTL was frozen at commit 49e81ec. Two changes followed,
-each for a report of the second pass (Design review, changes after freeze):
-the covariance write-back (7a3fc99, 4563157).
+**RTL freeze.** The RTL was frozen at commit 49e81ec. Two RTL changes
+followed, both in the covariance write-back and both for its setup miss in the
+second pass (Design review, changes after freeze, C1): 7a3fc99 and 4563157.
 
 ## Targets and results
 
