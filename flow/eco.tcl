@@ -194,23 +194,37 @@ if {![llength $changed]} {
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That cell's
-# nets lose their wires too, and the router runs again.
+# nets lose their wires too, and the router runs again. The pin is named in the log, not in the error.
 set attempt 1
-while {[catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while 1 {
+  set route_log $build_dir/5_3_eco_route_$attempt.log
+  log_begin $route_log
+  set failed [catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  log_end
+  if {!$failed} {
+    break
+  }
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error "ECO detailed route failed: $message"
   }
+  set file [open $route_log]
+  set text [read $file]
+  close $file
   set stuck {}
-  foreach {match inst_name} [regexp -all -inline {([^\s/]+)/[^\s/]+} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL"} {
-      lappend stuck $inst
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lappend stuck $inst
+        break
+      }
     }
   }
   if {![llength $stuck]} {
-    error "ECO detailed route: no cell named in: $message"
+    error "ECO detailed route: no cell found for the pins without access point in $route_log"
   }
-  puts "ECO_REPORT pin without access point, [destroy_wires $stuck] more nets to route again"
+  puts "ECO_REPORT [llength $stuck] cells with a pin without access point, [destroy_wires $stuck] more nets to route again"
   incr attempt
 }
 
