@@ -131,9 +131,15 @@ delayed ``chain_out`` by two more buffers (setup slack 13.5 ps), found no
 cells for setup (WNS -25.1 to -8.9 ps on the extracted wires) and added 38
 hold buffers, and sent 168 nets of 50 changed cells to the router. Its
 detailed route left 1,697 violations after the first pass and 1,517 after the
-second, at about 25 minutes a pass, and had not finished when the pass was
-recorded; so the sign-off figures below are those of the routed database
-finished without the ECO stage, a scratch build of the same commands.
+second, at about 25 minutes a pass, and then stopped in the third::
+
+    [ERROR DRT-1231] Pin u_cov.g_lane\[3\].product_value\[1\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 215 ECO detailed route: no cell named in: DRT-1231
+
+The stage's retry looked for the cell in the error text, which names only the
+code; it now reads the router's log (7ecbfde) and has not yet been run to its
+end. So the sign-off figures below are those of the routed database finished
+without the ECO stage, a scratch build of the same commands.
 
 The chain_in window
 -------------------
@@ -293,5 +299,5 @@ Next
 - Copy ``first`` for each covariance lane, for the last setup class.
 - Give the four late sample-buffer port registers an earlier clock, and a
   tree whose west half is not behind a long trunk from the east-edge root.
-- Find why the ECO stage's detailed route takes 25 minutes a pass and
-  converges slowly on 168 rerouted nets.
+- Run the ECO stage with its new retry, and find why its detailed route takes
+  25 minutes a pass and converges slowly on 168 rerouted nets.

@@ -21,8 +21,9 @@ lanes, and hold on `chain_in`), `clocks` (port skew of 64.8 ps on four late
 port registers) and `record`, which compares with the figures recorded for the
 second pass. The first two stand in `signoff/pending` with their figures and
 causes; the record is taken again with the first pass on the GDS of `make
-finish`. The ECO stage, now in the chain to the GDS, had not finished its
-detailed route when the pass was recorded. Only SIGNOFF PASS is signed off,
+finish`. The ECO stage, now in the chain to the GDS, stopped in its
+detailed route on a pin without an access point, and its retry has been fixed
+but not yet run to its end. Only SIGNOFF PASS is signed off,
 and release 1.0 is not declared.
 
 **RTL freeze.** The RTL was frozen at commit 49e81ec. Two RTL changes
