@@ -312,3 +312,13 @@ them, and ``equiv`` and ``rtl`` in the whole sign-off run of the third pass
        integration notes require a hop load of at least 10 fF.
      - ``checks/chain_in_window.tcl`` at SS, TT and FF; sign-off ``slack`` and
        ``clocks``; ``make check-hop``
+   * - C4
+     - Setup -25.1 ps at SS on 21 endpoints of the covariance lanes (third
+       pass): synthesis merged the lanes' equal ``first`` registers into one,
+       whose net of 65 loads across four lanes took a buffer of 142.6 ps.
+     - medium
+     - The ``first`` and ``split`` registers of each lane carry the keep
+       attribute, so each lane drives only its own adder. The cycle behaviour
+       is unchanged.
+     - all bench runs; sign-off ``bench``, ``coverage``, ``mutants``,
+       ``equiv`` and ``slack``

@@ -70,3 +70,55 @@ proc report_stage {stage} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
   }
 }
+
+# CHAIN OUTPUT LAUNCH DELAY
+# Each picosecond that chain_out launches later widens the chain_in window of the next node, so delay cells go
+# ahead of both branch buffers while the chain_out setup slack stays above the margin: at each step the slowest
+# cell that keeps it. Trials are timed on placement estimates, and offset adds what the routes give over them.
+proc chain_out_setup_slack {} {
+  estimate_parasitics -placement
+  set path [lindex [find_timing_paths -to [get_ports chain_out_*] -path_delay max -group_path_count 1] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
+
+proc delay_chain_out_launch {prefix margin offset limit} {
+  set block [ord::get_db_block]
+  set branch_buffers [list [$block findInst chain_out_clock_buffer_0] [$block findInst chain_out_clock_buffer_1]]
+  set delays {}
+  set placed 1
+  while {$placed && [llength $delays] < $limit} {
+    set placed 0
+    set feed [[[lindex $branch_buffers 0] findITerm A] getNet]
+    foreach term [$feed getITerms] {
+      if {[$term isOutputSignal]} {
+        set feed_driver [$term getInst]
+      }
+    }
+    foreach master_name $::env(CLOCK_DELAY_CELLS) {
+      set name ${prefix}_[llength $delays]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+      set delay_net [odb::dbNet_create $block ${name}_out]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delay_net
+      foreach branch_buffer $branch_buffers {
+        [$branch_buffer findITerm A] disconnect
+        [$branch_buffer findITerm A] connect $delay_net
+      }
+      $delay setLocation {*}[$feed_driver getLocation]
+      $delay setPlacementStatus PLACED
+      if {[chain_out_setup_slack] + $offset >= $margin} {
+        lappend delays $master_name
+        set placed 1
+        break
+      }
+      foreach branch_buffer $branch_buffers {
+        [$branch_buffer findITerm A] disconnect
+        [$branch_buffer findITerm A] connect $feed
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+    }
+  }
+  return $delays
+}

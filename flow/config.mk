@@ -71,9 +71,10 @@ CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_GATE_CLUSTER_SIZE = 16
 CTS_GATE_CLUSTER_DIAMETER = 60
 CHAIN_OUT_REGISTERS = u_chain.chain_out_*
-# chain_out launches as late as its output setup slack allows, less this margin. It is judged on placement
-# estimates before hold repair, which read the slack 31 to 45 ps smaller than the routed wires of the second pass.
+# chain_out launches as late as its output setup slack allows, less a margin: at the clock tree on placement
+# estimates, which read the slack 62 ps smaller than the routed wires of the third pass, then on the global routes
 CHAIN_OUT_SETUP_MARGIN = 0
+CHAIN_OUT_ROUTE_MARGIN = 15
 # Port registers further ahead of the mean than this get delay on their clock pins (sign-off allows 50 ps). The
 # chain_in registers are among them, and every picosecond that they lose toward the mean narrows their window.
 PORT_SKEW_TARGET = 40

@@ -106,60 +106,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# CHAIN OUTPUT LAUNCH DELAY
-# Each picosecond that chain_out launches later widens the chain_in window of the next node, so buffers go ahead
-# of both branch buffers while the chain_out setup slack stays above its margin: at each step the slowest of the
-# delay cells that keeps it.
-set chain_outputs [get_ports chain_out_*]
-proc chain_out_setup_slack {} {
-  estimate_parasitics -placement
-  set path [lindex [find_timing_paths -to $::chain_outputs -path_delay max -group_path_count 1] 0]
-  return [sta::time_sta_ui [$path slack]]
-}
-proc feed_branches {net} {
-  foreach branch_buffer $::branch_buffers {
-    set term [$branch_buffer findITerm A]
-    $term disconnect
-    $term connect $net
-  }
-}
-set slack [chain_out_setup_slack]
-puts [format "CTS_REPORT chain_out setup slack %.1f ps before the launch delay" $slack]
-set delays {}
-set placed 1
-while {$placed && [llength $delays] < 8} {
-  set placed 0
-  set feed [[[lindex $branch_buffers 0] findITerm A] getNet]
-  foreach master_name $::env(CLOCK_DELAY_CELLS) {
-    set index [llength $delays]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] chain_out_clock_delay_$index]
-    set delay_net [odb::dbNet_create $block chain_out_clock_delayed_$index]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect $feed
-    [$delay findITerm Y] connect $delay_net
-    feed_branches $delay_net
-    $delay setLocation [expr {$root_x - ($index + 1) * 2 * $dbu}] $root_y
-    $delay setPlacementStatus PLACED
-    set trial [chain_out_setup_slack]
-    if {$trial >= $::env(CHAIN_OUT_SETUP_MARGIN)} {
-      lappend delays $master_name
-      set slack $trial
-      set placed 1
-      break
-    }
-    feed_branches $feed
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-  }
-}
-puts [format "CTS_REPORT chain_out launch delayed by %d buffers (%s), setup slack %.1f ps (margin %s ps)" \
-  [llength $delays] [join $delays " "] [chain_out_setup_slack] $::env(CHAIN_OUT_SETUP_MARGIN)]
-report_checks -to $chain_outputs -path_delay max -format full_clock_expanded -digits 1
-
 # PORT REGISTER CLOCK DELAY
 # The tree leaves ungated registers ahead of the mean, which the gated ones set. Port registers more than
 # PORT_SKEW_TARGET ahead of it at any corner get delay buffers on their own clock pins; a deeper tree would
-# raise the mean insertion, which the chain_in window pays for.
+# raise the mean insertion, which the chain_in window pays for. Port registers as far behind it, deep in a gated
+# subtree, move up to the input of their tree buffer.
 set skipped_inputs [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode scan_in*}]
 set inputs {}
 foreach port [get_ports -filter "direction == input" *] {
@@ -192,6 +143,7 @@ foreach register [concat [get_fanout -from $inputs -endpoints_only -only_cells -
   }
 }
 set early_count 0
+set late_count 0
 foreach round {1 2 3 4} {
   estimate_parasitics -placement
   set means {}
@@ -199,26 +151,54 @@ foreach round {1 2 3 4} {
     dict set means $corner [mean_clock_arrival clk $corner]
   }
   set early {}
+  set late {}
   set worst_early 0.0
+  set worst_late 0.0
   dict for {name entry} $port_registers {
     lassign $entry inst pin
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $arrivals clk]} {
       continue
     }
-    set worst 0.0
+    set earliest 0.0
+    set latest 0.0
     dict for {corner time} [dict get $arrivals clk] {
       set offset [expr {[sta::time_sta_ui $time] - [dict get $means $corner]}]
-      set worst [expr {min($worst, $offset)}]
+      set earliest [expr {min($earliest, $offset)}]
+      set latest [expr {max($latest, $offset)}]
     }
-    set worst_early [expr {min($worst_early, $worst)}]
-    if {$worst < -$::env(PORT_SKEW_TARGET)} {
+    set worst_early [expr {min($worst_early, $earliest)}]
+    set worst_late [expr {max($worst_late, $latest)}]
+    if {$earliest < -$::env(PORT_SKEW_TARGET)} {
       lappend early $inst
+    } elseif {$latest > $::env(PORT_SKEW_TARGET)} {
+      lappend late $inst
     }
   }
-  puts [format "CTS_REPORT round %d: %d port registers, %d ahead of the mean by more than %s ps, the earliest by %.1f ps" \
-    $round [dict size $port_registers] [llength $early] $::env(PORT_SKEW_TARGET) [expr {-$worst_early}]]
-  if {![llength $early]} {
+  puts [format "CTS_REPORT round %d: %d port registers, %d ahead of the mean by more than %s ps, the earliest by %.1f ps; %d behind it, the latest by %.1f ps" \
+    $round [dict size $port_registers] [llength $early] $::env(PORT_SKEW_TARGET) [expr {-$worst_early}] \
+    [llength $late] $worst_late]
+
+  # A late register moves up one buffer of its subtree, never past its clock gate
+  set raised 0
+  foreach inst $late {
+    set term [$inst findITerm CLK]
+    set driver ""
+    foreach load [[$term getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $term disconnect
+    $term connect $upstream
+    incr raised
+  }
+  incr late_count $raised
+  if {![llength $early] && !$raised} {
     break
   }
   foreach inst $early {
@@ -236,11 +216,20 @@ foreach round {1 2 3 4} {
     incr early_count
   }
 }
-puts "CTS_REPORT port register clock delay buffers: $early_count"
+puts "CTS_REPORT port register clock delay buffers: $early_count, late registers moved up a buffer: $late_count"
 detailed_placement
 estimate_parasitics -placement
 report_stage tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# CHAIN OUTPUT LAUNCH DELAY
+# After the setup repair, which resizes the chain_out registers; the route stage adds more on the global routes
+puts [format "CTS_REPORT chain_out setup slack %.1f ps before the launch delay" [chain_out_setup_slack]]
+set delays [delay_chain_out_launch chain_out_clock_delay $::env(CHAIN_OUT_SETUP_MARGIN) 0 8]
+puts [format "CTS_REPORT chain_out launch delayed by %d buffers (%s), setup slack %.1f ps (margin %s ps)" \
+  [llength $delays] [join $delays " "] [chain_out_setup_slack] $::env(CHAIN_OUT_SETUP_MARGIN)]
+report_checks -to [get_ports chain_out_*] -path_delay max -format full_clock_expanded -digits 1
+
 # Hold gets a small margin here, since it is repaired again on the global routes
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement

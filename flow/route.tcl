@@ -26,6 +26,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 estimate_parasitics -global_routing
 report_stage repaired_route
 
+# CHAIN OUTPUT LAUNCH DELAY
+# The clock tree stage judged the launch on placement estimates, which read the chain_out setup slack tens of
+# picoseconds below the routed wires. Here the trials are offset by the difference that the global routes show.
+set path [lindex [find_timing_paths -to [get_ports chain_out_*] -path_delay max -group_path_count 1] 0]
+set routed_slack [sta::time_sta_ui [$path slack]]
+set offset [expr {$routed_slack - [chain_out_setup_slack]}]
+set delays [delay_chain_out_launch chain_out_route_delay $::env(CHAIN_OUT_ROUTE_MARGIN) $offset 4]
+puts [format "ROUTE_REPORT chain_out setup slack %.1f ps on global routes, %.1f ps over placement estimates; \
+launch delayed by %d buffers (%s), slack %.1f ps (margin %s ps)" $routed_slack $offset [llength $delays] \
+  [join $delays " "] [expr {[chain_out_setup_slack] + $offset}] $::env(CHAIN_OUT_ROUTE_MARGIN)]
+
 # HOLD AFTER GLOBAL ROUTE
 # Both modes at both corners, with a margin for the routed wires, on placement estimates. With the routes'
 # parasitics, live or read back as annotations, the resizer had not passed the first of 3,931 endpoints after seven

@@ -405,7 +405,9 @@ module cov_unit
     assign product[m] = product_value;
 
     // ENTRY
-    // The first and split flags are registered one cycle ahead to keep them off the adder path.
+    // The first and split flags are registered one cycle ahead to keep them off the adder path. Each lane
+    // keeps its own copies: merged into one register, the first flag drove 65 loads across four lanes and set
+    // the worst setup path of the layout.
     logic entry_clock;
     logic [ENTRY_WIDTH-1:0] entry_value;
     logic first;
@@ -413,7 +415,7 @@ module cov_unit
     logic [ENTRY_WIDTH-1:0] own_term;
     logic [ENTRY_WIDTH-1:0] neighbour_term;
 
-    always_ff @(posedge unit_clock) begin
+    (* keep *) always_ff @(posedge unit_clock) begin
       if (!reset_n) begin
         first <= 1'b0;
       end else begin
@@ -427,7 +429,7 @@ module cov_unit
     if (SPLIT_SLOTS != '0) begin : g_split
       logic split;
 
-      always_ff @(posedge unit_clock) begin
+      (* keep *) always_ff @(posedge unit_clock) begin
         if (!reset_n) begin
           split <= 1'b0;
         end else begin
