@@ -170,14 +170,43 @@ proc destroy_wires {insts} {
   return $count
 }
 
+# A cell swapped for another threshold voltage keeps its wires, since its pins and its obstructions on the
+# routing and cut layers are the same shapes (only the implant layers differ)
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend changed $inst
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
   }
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange $now 1 2]
+      && [master_shapes [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]]
+         eq [master_shapes [$inst getMaster]]} {
+    incr swapped
+    continue
+  }
+  lappend changed $inst
 }
+puts "ECO_REPORT cells swapped in place with the same pin shapes: $swapped"
 set rerouted [destroy_wires $changed]
 foreach net [lsort -unique $touched_nets] {
   if {[set wire [$net getWire]] ne "NULL"} {
@@ -187,7 +216,7 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "ECO_REPORT cells changed: [llength $changed], nets to route again: $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_congestion.rpt
-if {![llength $changed]} {
+if {!$rerouted} {
   write_db $build_dir/5_3_eco.odb
   exit
 }
