@@ -26,6 +26,59 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 estimate_parasitics -global_routing
 report_stage repaired_route
 
+# LATE PORT REGISTERS
+# The global routes can leave port registers deep in a gated subtree later than the placement estimates did.
+# Each one more than PORT_SKEW_TARGET behind the mean at a corner moves up to the input of its tree buffer.
+set skipped_inputs [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode scan_in*}]
+set port_pins {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[lsearch -exact $skipped_inputs $port] < 0} {
+    lappend port_pins {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
+  }
+}
+foreach port [get_ports -filter "direction == output" *] {
+  if {![string match scan_out* [get_full_name $port]] && ![string match chain_out_* [get_full_name $port]]} {
+    lappend port_pins {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+}
+set means {}
+foreach corner $corners {
+  dict set means $corner [mean_clock_arrival clk $corner]
+}
+set raised {}
+foreach register [lsort -unique $port_pins] {
+  set inst [sta::sta_to_db_inst $register]
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk]} {
+    continue
+  }
+  set latest -1e9
+  dict for {corner time} [dict get $arrivals clk] {
+    set latest [expr {max($latest, [sta::time_sta_ui $time] - [dict get $means $corner])}]
+  }
+  if {$latest <= $::env(PORT_SKEW_TARGET)} {
+    continue
+  }
+  set driver ""
+  foreach load [[$term getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  $term disconnect
+  $term connect [[$driver findITerm A] getNet]
+  lappend raised [format "%s %.1f" [$inst getName] $latest]
+}
+puts "ROUTE_REPORT port registers moved up a tree buffer: [llength $raised] ($raised)"
+
 # CHAIN OUTPUT LAUNCH DELAY
 # The clock tree stage judged the launch on placement estimates, which read the chain_out setup slack tens of
 # picoseconds below the routed wires. Here the trials are offset by the difference that the global routes show.
