@@ -37,13 +37,16 @@ foreach name {CHAIN_DB CHAIN_SPEF} {
     fail "$name not given or not found"
   }
 }
+# The wires are read ahead of the constraints, which pick the register nearest the mean arrival as the
+# reference of the input delays. Read after them, the reference was picked without wires and stood 12 ps
+# earlier than sign-off's at FF, so hold read 8 to 12 ps below sign-off's figures.
 read_db $::env(CHAIN_DB)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+read_spef $::env(CHAIN_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/irc_node_func.sdc
 read_sdc $chain_sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(CHAIN_SPEF)
 if {![info exists ::chain_in_leads] || ![dict exists $::chain_in_leads $role]} {
   fail "$chain_sdc gives no lead for $role"
 }

@@ -12,6 +12,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_2_routed.spef
 }
+# Read again, so that the input delays' reference register is the one nearest the mean on the extracted wires
+read_constraints
 report_stage routed
 
 # REPAIR
