@@ -129,6 +129,56 @@ foreach register [get_fanout -from [get_ports chain_in_*] -endpoints_only -only_
 }
 puts "ECO_REPORT chain_in capture registers: $returned clock delay buffers removed"
 
+# LATE PORT REGISTERS
+# The detailed clock wires can leave port registers deep in a gated subtree later than the global routes did.
+# Each one more than PORT_SKEW_TARGET behind the mean at a corner moves up to the input of its tree buffer.
+# The scan chains' first and last flops count too, since sign-off times them against the scan ports: the third
+# pass's four late port registers were chain ends in the sample buffer's gated subtree.
+set skipped_inputs [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode}]
+set port_pins {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[lsearch -exact $skipped_inputs $port] < 0} {
+    lappend port_pins {*}[get_fanout -from $port -endpoints_only -only_cells -flat]
+  }
+}
+foreach port [get_ports -filter "direction == output" *] {
+  if {![string match chain_out_* [get_full_name $port]]} {
+    lappend port_pins {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+}
+set raised {}
+foreach register [lsort -unique $port_pins] {
+  set inst [sta::sta_to_db_inst $register]
+  set term [$inst findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk]} {
+    continue
+  }
+  set latest -1e9
+  dict for {corner time} [dict get $arrivals clk] {
+    set latest [expr {max($latest, [sta::time_sta_ui $time] - [dict get $means $corner])}]
+  }
+  if {$latest <= $::env(PORT_SKEW_TARGET)} {
+    continue
+  }
+  set driver ""
+  foreach load [[$term getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  reconnect $term [[$driver findITerm A] getNet]
+  lappend raised [format "%s %.1f" [$inst getName] $latest]
+}
+puts "ECO_REPORT port registers moved up a tree buffer: [llength $raised] ($raised)"
+
 # Setup is repaired by swapping cells of the same footprint (other threshold voltages) alone, so no cell moves:
 # rebuffering and pin swaps on the routed database crashed the resizer or left nets that the router could not
 # rebuild (RSZ-0074) in the second pass.
