@@ -144,9 +144,9 @@ $(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/detail_route.sha
 
 # ECO ON THE ROUTED DATABASE
 # Hold repaired once more on the extracted wires, then routed again where cells were added or moved
-export ECO_HOLD_MARGIN CHAIN_OUT_ROUTED_MARGIN CHAIN_IN_SKEW_LIMIT
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN CHAIN_IN_HOLD_BUFFER CHAIN_IN_SETUP_FLOOR CHAIN_OUT_ROUTED_MARGIN CHAIN_IN_SKEW_LIMIT
 $(STAMP_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN CHAIN_OUT_ROUTED_MARGIN CHAIN_IN_SKEW_LIMIT CLOCK_DELAY_CELLS)
+	$(call stamp,$(BUILD_DIR)/5_route.odb flow/common.tcl flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN CHAIN_IN_HOLD_BUFFER CHAIN_IN_SETUP_FLOOR CHAIN_OUT_ROUTED_MARGIN CHAIN_IN_SKEW_LIMIT CLOCK_DELAY_CELLS)
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call run,EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_routed.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/5_2_extract.log)
@@ -289,9 +289,11 @@ check-hop-bad:
 
 # SIGN-OFF
 # The whole run from this checkout: every stage, the sign-off command and the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did
+# Every check runs even when an earlier one fails, and the target fails if any did. The sign-off run records its
+# figures in runs/signoff.csv, which its record check and later runs compare with; the power excerpts and the
+# layout picture in runs/ are written again from the final database.
 SIGNOFF_CHECKS = \
-  "env -u FLOW_SCAN_FREE signoff run signoff/irc_node.toml -j $(THREADS)" \
+  "env -u FLOW_SCAN_FREE signoff run signoff/irc_node.toml -j $(THREADS) --record" \
   "checks/four_state/run.sh" \
   "checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v" \
   "$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb" \
@@ -299,7 +301,9 @@ SIGNOFF_CHECKS = \
   "$(MAKE) --no-print-directory chain-window" \
   "$(MAKE) --no-print-directory check-views" \
   "$(MAKE) --no-print-directory check-hop" \
-  "$(MAKE) --no-print-directory power-ratios"
+  "$(MAKE) --no-print-directory power-ratios POWER_EXCERPTS=runs/power POWER_DESIGN='final database of make signoff at commit $(SIGNOFF_COMMIT)'" \
+  "$(MAKE) --no-print-directory picture"
+SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
 signoff: views
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; sh -c "$$check" || { echo "== FAILED: $$check"; status=1; }; \

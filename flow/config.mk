@@ -93,6 +93,11 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 # ECO
 # Extracted wires are close to sign-off's, so the last hold repair keeps a smaller margin
 ECO_HOLD_MARGIN  = 5
+# Setup kept above this on the extracted wires, for what the detailed route of the ECO changes
+ECO_SETUP_MARGIN = 5
+# The chain_in capture registers' own hold buffers, and the setup at SS that each must leave
+CHAIN_IN_HOLD_BUFFER = BUFx2_ASAP7_75t_SL
+CHAIN_IN_SETUP_FLOOR = 2
 # On the extracted wires: the chain_out setup slack kept, and the chain_in capture registers' limit to the mean
 # (sign-off's is 50 ps)
 CHAIN_OUT_ROUTED_MARGIN = 10

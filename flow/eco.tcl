@@ -16,6 +16,20 @@ foreach corner $corners {
 read_constraints
 report_stage routed
 
+# The chain_in window's two ends: setup at the slow corner and hold at the fast one. The flow's sessions take
+# the largest lead of the constraints for both corners, so the slow corner's hold here is harsher than sign-off's.
+proc report_chain_in {stage} {
+  set figures {}
+  foreach {corner side} {slow max fast min slow min} {
+    set path [lindex [find_timing_paths -from [get_ports chain_in_*] -path_delay $side -corner $corner \
+      -group_path_count 1] 0]
+    lappend figures [format "%s %s %.1f" $corner [dict get {max setup min hold} $side] \
+      [sta::time_sta_ui [$path slack]]]
+  }
+  puts "ECO_REPORT chain_in $stage: [join $figures {, }] ps"
+}
+report_chain_in routed
+
 # REPAIR
 # Every cell's master and place is kept, so that new, resized and moved cells can be found afterwards
 set block [ord::get_db_block]
@@ -179,12 +193,80 @@ foreach register [lsort -unique $port_pins] {
 }
 puts "ECO_REPORT port registers moved up a tree buffer: [llength $raised] ($raised)"
 
+# CHAIN_IN PATHS ON SLVT
+# The chain_in window binds the hold at FF and the setup at SS of the same paths. An SLVT buffer's FF delay is a
+# larger share of its SS delay than an RVT or LVT buffer's (BUFx2 at the lightest load, rise, in the kit's
+# Liberty: SS 16.1 ps and FF 9.9 ps, against 24.4 and 12.8 for RVT and 19.1 and 11.0 for LVT), so each
+# picosecond of hold bought at FF costs less setup at SS; and the SLVT scan flop's setup at SS is about 4 ps
+# shorter than the LVT one's for about the same hold at FF. Every cell on the chain_in paths, the capture
+# registers included, becomes SLVT, which keeps its wires (same shapes), and the hold repair below adds SLVT
+# buffers alone.
+set chain_in_swaps 0
+foreach cell [get_fanout -from [get_ports chain_in_*] -only_cells -flat] {
+  if {[regexp {^(.+_ASAP7_75t_)[RL]$} [get_property $cell ref_name] -> stem]
+      && [llength [get_lib_cells -quiet */${stem}SL]]} {
+    if {![replace_cell $cell ${stem}SL]} {
+      error "ECO: [get_full_name $cell] could not become ${stem}SL"
+    }
+    incr chain_in_swaps
+  }
+}
+puts "ECO_REPORT chain_in path cells swapped to SLVT: $chain_in_swaps"
+report_chain_in swapped
+
+# CHAIN_IN HOLD
+# Each capture register's data pin gets SLVT buffers in front of it, one at a time, while its hold at the fast
+# corner is under ECO_HOLD_MARGIN, and only while its setup at the slow corner stays at or above
+# CHAIN_IN_SETUP_FLOOR. In a trial on placement estimates of a global-route database, the resizer's hold repair
+# stopped after 195 buffers with these pins' hold still 57.0 ps short at FF and 45.8 ps of setup left at SS; the
+# cause inside the resizer was not traced.
+proc endpoint_slack {pin corner side} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "ECO: no timed path to [get_full_name $pin] at $corner"
+  }
+  return [sta::time_sta_ui [$path slack]]
+}
+set hold_buffer_master [[ord::get_db] findMaster $::env(CHAIN_IN_HOLD_BUFFER)]
+set chain_in_buffers 0
+foreach pin [get_fanout -from [get_ports chain_in_*] -endpoints_only -flat] {
+  set term [sta::sta_to_db_pin $pin]
+  while {[endpoint_slack $pin fast min] < $::env(ECO_HOLD_MARGIN)} {
+    set net [$term getNet]
+    set name chain_in_hold_$chain_in_buffers
+    set buffer [odb::dbInst_create $block $hold_buffer_master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    $term disconnect
+    $term connect $buffer_net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation {*}[[$term getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[endpoint_slack $pin slow max] < $::env(CHAIN_IN_SETUP_FLOOR)} {
+      $term disconnect
+      $term connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      break
+    }
+    lappend touched_nets $net
+    incr chain_in_buffers
+  }
+}
+puts "ECO_REPORT chain_in hold buffers: $chain_in_buffers"
+report_chain_in buffered
+
 # Setup is repaired by swapping cells of the same footprint (other threshold voltages) alone, so no cell moves:
 # rebuffering and pin swaps on the routed database crashed the resizer or left nets that the router could not
-# rebuild (RSZ-0074) in the second pass.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
-  -match_cell_footprint
+# rebuild (RSZ-0074) in the second pass. The margin is kept for the detailed route that follows. Buffers of
+# other threshold voltages stay out of both repairs, since the resizer may keep the buffer list of its first.
+set other_buffers [get_lib_cells {*/BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L}]
+set_dont_use $other_buffers
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -match_cell_footprint
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+unset_dont_use $other_buffers
+report_chain_in repaired
 report_stage repaired
 
 # Only new and resized cells may move; every other cell keeps its place and its wires
