@@ -258,12 +258,13 @@ report_chain_in buffered
 
 # Setup is repaired by swapping cells of the same footprint (other threshold voltages) alone, so no cell moves:
 # rebuffering and pin swaps on the routed database crashed the resizer or left nets that the router could not
-# rebuild (RSZ-0074) in the second pass. The margin is kept for the detailed route that follows. Buffers of
-# other threshold voltages stay out of both repairs, since the resizer may keep the buffer list of its first.
-set other_buffers [get_lib_cells {*/BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L}]
-set_dont_use $other_buffers
+# rebuild (RSZ-0074) in the second pass. The margin is kept for the detailed route that follows. The hold repair
+# adds SLVT buffers alone. With the RVT and LVT buffers barred from the setup repair too, it swapped no threshold
+# voltage and stopped at -5.1 ps on this block's fifth pass; without, it reached +2.9 ps.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -match_cell_footprint
+set other_buffers [get_lib_cells {*/BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L}]
+set_dont_use $other_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 unset_dont_use $other_buffers
 report_chain_in repaired
