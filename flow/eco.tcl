@@ -358,22 +358,24 @@ if {!$rerouted} {
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That cell's
-# nets lose their wires too, and the router runs again. The pin is named in the log, not in the error.
+# nets lose their wires too, and the router runs again. The pin is named in the router's output, not in the
+# error, so the output is kept with tee (log_begin left its file empty on the fifth pass, whose first ECO route
+# stopped on two scan pins in the covariance unit) and written to a file of each attempt.
 set attempt 1
 while 1 {
   set route_log $build_dir/5_3_eco_route_$attempt.log
-  log_begin $route_log
-  set failed [catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  log_end
+  set text ""
+  set failed [catch {tee -variable text [list detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1]} message]
+  set file [open $route_log w]
+  puts -nonewline $file $text
+  close $file
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+  if {$attempt >= 3 || ![string match *DRT-1231* "$message $text"]} {
     error "ECO detailed route failed: $message"
   }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
   set stuck {}
   foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
