@@ -304,13 +304,13 @@ inverted.
      - Clock
      - Flops
      - Output
-   * - 0 to 1
-     - ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - 0 to 4
+     - ``scan_in[4:0]``, ``scan_out[4:0]``
      - ``clk``
      - 1,442 each
      - as shifted in
-   * - 2 to 7
-     - ``scan_in[7:2]``, ``scan_out[7:2]``
+   * - 5 to 7
+     - ``scan_in[7:5]``, ``scan_out[7:5]``
      - ``clk``
      - 1,441 each
      - inverted
@@ -320,7 +320,8 @@ inverted.
      - 487
      - inverted
 
-The lengths are those of the third pass, from its scan stitch. Each chain keeps
+The lengths are those of the fifth pass, from its scan stitch (the covariance
+lanes' own ``first`` registers added three flops since the third). Each chain keeps
 the flops of one clock gate together. Chain 7 ends on the ``chain_out``
 registers.
 Scan ports are timed with 4 ns outside the node in shift.

@@ -234,3 +234,93 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 73,250
      - 11,457
+   * - `Fourth pass <fourth-pass.rst>`_
+     - f2884ee
+     - detailed placement
+     - -11.3
+     - -162
+     - -74.1
+     -
+     -
+     - 64,923
+     - 10,277
+   * - `Fourth pass <fourth-pass.rst>`_
+     - f2884ee
+     - clock tree, setup and hold repair
+     - 0.3
+     - 0
+     - -17.3
+     -
+     -
+     - 73,186
+     - 11,269
+   * - `Fourth pass <fourth-pass.rst>`_
+     - f2884ee
+     - global route, setup repair
+     - 0.1
+     - 0
+     - -20.6
+     - 0
+     -
+     - 73,491
+     - 11,307
+   * - `Fourth pass <fourth-pass.rst>`_
+     - f2884ee
+     - hold repair (15 ps margin), global route again
+     - -44.4
+     - -760
+     - -20.4
+     - 0
+     -
+     - 77,283
+     - 11,583
+   * - `Fourth pass <fourth-pass.rst>`_
+     - f2884ee
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 77,283
+     - 11,583
+   * - `Fourth pass <fourth-pass.rst>`_
+     - f2884ee
+     - ECO stage, repair on extracted wires; cut off in its detailed route
+     - -0.2
+     -
+     - -9.1
+     -
+     -
+     -
+     -
+   * - `Fifth pass <fifth-pass.rst>`_
+     - f2884ee
+     - every stage to detailed route, as the fourth pass
+     -
+     -
+     -
+     - 0
+     - 0
+     - 77,283
+     - 11,583
+   * - `Fifth pass <fifth-pass.rst>`_
+     - f2884ee
+     - ECO stage, routed and extracted
+     - -20.1
+     - -101
+     - -9.3
+     -
+     -
+     - 77,283
+     - 11,583
+   * - `Fifth pass <fifth-pass.rst>`_
+     - f2884ee
+     - ECO stage, chain_in SLVT and hold buffers, repair
+     - 2.9
+     - 0
+     - 4.4
+     -
+     -
+     - 77,483
+     - 11,598

@@ -1,0 +1,78 @@
+Fifth full pass
+===============
+
+The fifth pass rebuilt the layout from synthesis in a clean clone with an
+empty build folder, on the RTL of commit f2884ee. Its stages up to detailed
+routing ran with ``make route THREADS=12`` on the files of commit 13963f2,
+whose stage inputs equal those of commit 01ba7ff (only the ECO stage, the
+sign-off target and the records changed between them; make's content stamps
+of those stages did not change, so none ran again). The clone then moved to
+commit 01ba7ff, and ``make eco THREADS=14`` and ``make signoff THREADS=8``
+ran from the same build folder: the ECO stage, the finish, the views, the
+whole sign-off with ``--record`` and the project's checks.
+
+Two earlier runs of the ECO stage did not finish. At commit 1076b02 it was
+stopped in its detailed route once its setup repair had read -5.1 ps (see
+below). At commit 711b90b its detailed route stopped after two iterations
+(1,973 and 1,670 violations) on two pins without an access point (DRT-1231),
+``u_cov.sums[62]`` SI and ``u_cov.g_lane[0].u_multiplier.carry[38]`` SE, and
+the retry found no pin names: ``log_begin`` had left the router's log empty.
+Commit 01ba7ff keeps the router's output with ``tee``.
+
+What changed since the fourth pass
+----------------------------------
+
+- ECO stage, ``chain_in`` paths: every cell on them, the capture registers
+  included, becomes SLVT in place (the same shapes, so the wires stay), and
+  each capture register's data pin gets SLVT buffers of its own (BUFx2, one at
+  a time) while its hold at FF is under 5 ps and its setup at SS stays at or
+  above 2 ps. The resizer's hold repair then runs with SLVT buffers alone. The
+  kit's Liberty gives, for the buffers at a light load, the slow corner's
+  worse edge over the fast corner's better one as 2.04 for BUFx2 RVT, 1.85
+  for LVT and 1.73 for SLVT, so each picosecond of hold bought at FF costs
+  the least setup at SS in SLVT.
+- ECO stage, setup: the threshold-voltage swaps keep a 5 ps margin on the
+  extracted wires, for what the detailed route of the ECO changes. At commit
+  1076b02 the RVT and LVT buffers were barred from this repair as well as from
+  the hold repair; the repair then swapped no threshold voltage (13 cells
+  sized up, 0 swapped) and stopped at -5.1 ps. Scratch sessions on the same
+  extracted wires read +2.9 ps with the bar on the hold repair alone (6 swaps,
+  7 sizings) and +2.5 ps with no margin; from commit 711b90b the bar stands
+  on the hold repair alone.
+- ``make signoff`` records the sign-off figures (``--record``) and writes the
+  power excerpts in ``runs/power`` and the layout picture again.
+
+Stage figures
+-------------
+
+Up to detailed routing every figure equals the fourth pass's
+(``fourth-pass.rst``), at 12 threads here against 8 there. Functional WNS and
+hold WNS as the stage logs give them, both flow corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement
+     - 64,923 cells; setup WNS -11.3 ps, hold -74.1 ps (before the tree)
+   * - Clock tree
+     - 73,186 cells; one ``chain_out`` delay buffer (slack 36.1 to 3.2 ps on
+       placement estimates); 119 port clock delay buffers; setup WNS +0.3 ps,
+       hold -17.3 ps
+   * - Global route and repair
+     - setup -77.9 ps before repair, +0.1 ps after; ``chain_out`` slack
+       18.8 ps on the routes, so no further delay; 77,283 cells after hold
+       repair, setup -44.4 ps and hold -20.4 ps on the routes' estimates
+   * - Detailed route
+     - 0 violations (22,119 after the first iteration), 1 hour 45 minutes at
+       12 threads
+   * - ECO stage, extracted wires
+     - routed setup -20.1 ps, hold -9.3 ps; ``chain_in`` SS setup 0.6 ps and
+       FF hold -9.3 ps; three ``chain_out`` delay buffers (slack 10.3 ps);
+       the same four late port registers as the fourth pass moved up; 392
+       ``chain_in`` path cells swapped to SLVT (SS setup 78.5 ps, FF hold
+       -28.7 ps); 196 SLVT hold buffers on the capture registers (SS setup
+       11.2 ps, FF hold 4.4 ps); setup repair 6 swaps and 7 sizings, hold
+       repair 1 buffer; setup WNS +2.9 ps, hold +4.4 ps; 529 cells changed,
+       507 nets routed again

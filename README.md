@@ -97,7 +97,7 @@ Verilog 13, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scrip
 |---|---|
 | `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, four-state reset, flow through global placement with its checks, `signoff run --early`, the floorplan check and the power checks on their bad inputs |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make finish` | the flow up to each stage; each stage saves a database under `build/irc_node/` and is redone only when its inputs' content changes. `make finish` reads the ECO stage's database |
-| `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml` and every project check below; each check runs even when an earlier one fails |
+| `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml --record` (which writes `runs/signoff.csv`) and every project check below, then the power excerpts in `runs/power` and the layout picture; each check runs even when an earlier one fails |
 | `make views` | hand-off views: GDS, LEF abstract, netlist, the SDC of each mode, and Liberty and SPEF for SS, TT and FF, one corner a session |
 | `make check-views`, `make check-views-bad` | the views read back against the RTL ports, pin sides and layers, the routed outline and the routed timing at each corner (within 3 ps); the bad target shows the check failing on an abstract with two pins swapped |
 | `make check-hop`, `make check-hop-bad` | two nodes joined by their chain, broadcast and ring ports, timed on the views with 25 ps of skew between their `clk` pins either way: setup at SS, hold at SS, TT and FF; the bad target shows it failing at 150 ps |
