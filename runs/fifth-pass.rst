@@ -19,6 +19,15 @@ below). At commit 711b90b its detailed route stopped after two iterations
 the retry found no pin names: ``log_begin`` had left the router's log empty.
 Commit 01ba7ff keeps the router's output with ``tee``.
 
+In the run at commit 01ba7ff the ECO's detailed route stopped the same way
+twice, each time at the start of its third iteration: first on the same two
+pins, then on ``u_contrib.g_entry[1].u_tag.q[34]`` D. Each retry destroyed the
+wires of those cells' nets and routed again from the first iteration, and
+each left more violations after its second iteration (1,669, 3,338 and
+5,006). The third attempt passed the start of its third iteration. The cause
+inside the router was not traced; the pins are flop inputs, and whether the
+ECO's new or resized cells stand beside them was not checked.
+
 What changed since the fourth pass
 ----------------------------------
 

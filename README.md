@@ -14,21 +14,26 @@ factor broadcast by the root and adds the result into the chain. It runs at
 
 The routed database of the third full pass before its ECO stage, RTL of commit 4563157 (`runs/third-pass.rst`).
 
-The design is **not signed off**. The whole sign-off run on the routed GDS of
-the third pass, taken before its ECO stage, in both modes at every corner,
-passes every check but three: `slack` (setup -25.1 ps at SS in the covariance
-lanes, and hold on `chain_in`), `clocks` (port skew of 64.8 ps on four late
-port registers) and `record`, which compares with the figures recorded for the
-second pass. The first two stand in `signoff/pending` with their figures and
-causes; the record is taken again with the first pass on the GDS of `make
-finish`. The ECO stage, now in the chain to the GDS, stopped in its
-detailed route on a pin without an access point, and its retry has been fixed
-but not yet run to its end. Only SIGNOFF PASS is signed off,
-and release 1.0 is not declared.
+The design is **not signed off**. The latest whole sign-off run is the third
+pass's, on its routed GDS taken before its ECO stage: in both modes at every
+corner it passes every check but three, `slack` (setup -25.1 ps at SS in the
+covariance lanes, and hold on `chain_in`), `clocks` (port skew of 64.8 ps on
+four late port registers) and `record`. The targets table below gives those
+figures. The fourth pass (`runs/fourth-pass.rst`) was cut off in its ECO
+stage. The fifth pass (`runs/fifth-pass.rst`) rebuilt every stage to detailed
+routing in a clean clone; on its extracted wires its ECO stage opened the
+`chain_in` window (SS setup 11.2 ps with FF hold 4.4 ps, from 0.6 and -9.3
+ps) and read setup WNS +2.9 ps, but the ECO's detailed route stopped twice on
+pins without an access point (DRT-1231), and its third attempt was still
+running when this was written. No sign-off has run on the fifth pass yet.
+Only SIGNOFF PASS is signed off, and release 1.0 is not declared.
 
-**RTL freeze.** The RTL was frozen at commit 49e81ec. Two RTL changes
-followed, both in the covariance write-back and both for its setup miss in the
-second pass (Design review, changes after freeze, C1): 7a3fc99 and 4563157.
+**RTL freeze.** The RTL was frozen at commit 49e81ec. Three RTL changes
+followed: two in the covariance write-back for its setup miss in the second
+pass (Design review, changes after freeze, C1), 7a3fc99 and 4563157, and one
+that keeps each covariance lane's own `first` and `split` registers, which
+synthesis had merged into one flop with 65 loads, the third pass's setup miss
+(C4), f2884ee.
 
 ## Targets and results
 
