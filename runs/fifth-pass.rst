@@ -20,13 +20,23 @@ the retry found no pin names: ``log_begin`` had left the router's log empty.
 Commit 01ba7ff keeps the router's output with ``tee``.
 
 In the run at commit 01ba7ff the ECO's detailed route stopped the same way
-twice, each time at the start of its third iteration: first on the same two
-pins, then on ``u_contrib.g_entry[1].u_tag.q[34]`` D. Each retry destroyed the
-wires of those cells' nets and routed again from the first iteration, and
-each left more violations after its second iteration (1,669, 3,338 and
-5,006). The third attempt passed the start of its third iteration. The cause
-inside the router was not traced; the pins are flop inputs, and whether the
-ECO's new or resized cells stand beside them was not checked.
+three times, each time in its third iteration: first on the same two pins,
+then on ``u_contrib.g_entry[1].u_tag.q[34]`` D, then on
+``u_whiten.factor[81]`` SI and ``u_cov.g_lane[3].u_multiplier.sum[45]`` SE.
+Each retry destroyed the wires of those cells' nets and routed again from the
+first iteration, and each left more violations after its second iteration
+(1,669, 3,338 and 5,006). After the third stop the stage failed, as it is
+written to, so the fifth pass has no ECO database, no GDS and no sign-off run.
+The cause inside the router was not traced. The stuck pins are all flop inputs
+(SI, SE and D) in four different units; each attempt names new ones, so
+destroying wires and routing again does not converge here. Next: find whether
+the ECO's moved or resized cells stand beside those flops (a scratch session
+that lists them was started; its result is not in this record), and keep the
+legaliser from moving cells whose threshold voltage alone changed. The stage
+unlocks every cell whose master changed, and of the 398 swapped (392 on the
+``chain_in`` paths, 6 by the setup repair) only 76 kept their place: 529 cells
+changed, of which 200 were new (196 ``chain_in`` hold buffers, 3 delay
+buffers, 1 hold buffer), 7 sized up, and the rest moved.
 
 What changed since the fourth pass
 ----------------------------------

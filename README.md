@@ -23,10 +23,12 @@ figures. The fourth pass (`runs/fourth-pass.rst`) was cut off in its ECO
 stage. The fifth pass (`runs/fifth-pass.rst`) rebuilt every stage to detailed
 routing in a clean clone; on its extracted wires its ECO stage opened the
 `chain_in` window (SS setup 11.2 ps with FF hold 4.4 ps, from 0.6 and -9.3
-ps) and read setup WNS +2.9 ps, but the ECO's detailed route stopped twice on
-pins without an access point (DRT-1231), and its third attempt was still
-running when this was written. No sign-off has run on the fifth pass yet.
-Only SIGNOFF PASS is signed off, and release 1.0 is not declared.
+ps) and read setup WNS +2.9 ps, but the ECO's detailed route stopped three
+times on flop pins without an access point (DRT-1231), new pins each time, and
+the stage failed. The fifth pass therefore has no GDS and no sign-off run,
+and `make signoff` and `signoff run --release` have not run this time.
+`signoff/pending` lists what is open. Only SIGNOFF PASS is signed off, and
+release 1.0 is not declared.
 
 **RTL freeze.** The RTL was frozen at commit 49e81ec. Three RTL changes
 followed: two in the covariance write-back for its setup miss in the second
