@@ -29,10 +29,16 @@ first iteration, and each left more violations after its second iteration
 written to, so the fifth pass has no ECO database, no GDS and no sign-off run.
 The cause inside the router was not traced. The stuck pins are all flop inputs
 (SI, SE and D) in four different units; each attempt names new ones, so
-destroying wires and routing again does not converge here. Next: find whether
-the ECO's moved or resized cells stand beside those flops (a scratch session
-that lists them was started; its result is not in this record), and keep the
-legaliser from moving cells whose threshold voltage alone changed. The stage
+destroying wires and routing again does not converge here. A scratch session
+ran the ECO stage of commit 01ba7ff up to its detailed route and listed every
+cell within 0.5 um to either side of the five stuck flops, in their own rows
+and in the rows above and below:
+none of the flops and none of those cells had a new master, a new place or a
+new orientation. The stops therefore do not come from the ECO's placement
+changes beside the pins. Not tried: routing the ECO from its guides with every
+detailed wire destroyed, which is how the pass's first detailed route reached
+0 violations with the same placement (1 hour 45 minutes at 12 threads). Also
+open: the legaliser moves cells whose threshold voltage alone changed. The stage
 unlocks every cell whose master changed, and of the 398 swapped (392 on the
 ``chain_in`` paths, 6 by the setup repair) only 76 kept their place: 529 cells
 changed, of which 200 were new (196 ``chain_in`` hold buffers, 3 delay

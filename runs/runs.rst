@@ -324,3 +324,13 @@ run give sign-off's own figures, with extracted wires.
      -
      - 77,483
      - 11,598
+   * - `Fifth pass <fifth-pass.rst>`_
+     - f2884ee
+     - ECO stage detailed route: stopped three times on flop pins without access point; stage failed
+     -
+     -
+     -
+     -
+     - 5,006 after the last attempt's second iteration
+     -
+     -

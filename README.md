@@ -66,7 +66,7 @@ to detailed routing, finished without its ECO stage (`runs/third-pass.rst`).
 | DRC, LVS, routing | no marker beyond a stock block's | pass (0 router violations) | third pass, sign-off `drc`, `lvs`, `routing`, 4563157 |
 | Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh` on the third-pass netlist, 4563157 |
 | Four-state reset | no unknown control output | passes | `checks/four_state/run.sh`, 4563157 |
-| CI time | about 20 minutes | 13.7 minutes in a clean clone with an empty HOME, 9 of 9 steps passing | `.ci/run` on be6c2c7 |
+| CI time | about 20 minutes | 11.5 minutes (690 s) in a clean clone with an empty HOME, 9 of 9 steps passing; a 4-thread scratch timing session ran beside it for part of that time | `.ci/run` on 4b78680 |
 | Full-load power | | 34.6 mW (sign-off `power`, workload run) | third pass, 4563157 |
 | Block sign-off | SIGNOFF PASS | not reached: `slack` and `clocks` open; `record` fails until a pass is recorded | third pass, 4563157 |
 
