@@ -356,6 +356,23 @@ if {!$rerouted} {
   exit
 }
 
+# The whole design is routed again from its guides, every detailed wire destroyed, as in the first detailed
+# route. With the touched nets' wires alone destroyed, the fifth pass's ECO route stopped three times in its
+# third iteration on flop pins without access point (DRT-1231) whose cells and neighbours the ECO had not
+# changed; a scratch run of the same stage with every wire destroyed passed that iteration (2,114 violations
+# after it).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO_REPORT detailed wires destroyed on $destroyed nets, to route the whole design from its guides"
+
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That cell's
 # nets lose their wires too, and the router runs again. The pin is named in the router's output, not in the

@@ -35,10 +35,17 @@ cell within 0.5 um to either side of the five stuck flops, in their own rows
 and in the rows above and below:
 none of the flops and none of those cells had a new master, a new place or a
 new orientation. The stops therefore do not come from the ECO's placement
-changes beside the pins. Not tried: routing the ECO from its guides with every
-detailed wire destroyed, which is how the pass's first detailed route reached
-0 violations with the same placement (1 hour 45 minutes at 12 threads). Also
-open: the legaliser moves cells whose threshold voltage alone changed. The stage
+changes beside the pins.
+
+A scratch run of the same ECO stage (commit 01ba7ff at 14 threads, on copies
+of the routed database and its extracted wires) then destroyed every detailed
+wire before the route, keeping the guides, as the pass's first detailed route
+had started. Its route passed the third iteration, where all three attempts
+above had stopped, with no pin without access point: 22,171 violations after
+the first iteration, 2,114 after the third. It was still routing when this
+record was written; its end is not known here. The ECO stage now destroys
+every detailed wire before its route. Still open: the legaliser moves cells
+whose threshold voltage alone changed. The stage
 unlocks every cell whose master changed, and of the 398 swapped (392 on the
 ``chain_in`` paths, 6 by the setup repair) only 76 kept their place: 529 cells
 changed, of which 200 were new (196 ``chain_in`` hold buffers, 3 delay

@@ -25,7 +25,11 @@ routing in a clean clone; on its extracted wires its ECO stage opened the
 `chain_in` window (SS setup 11.2 ps with FF hold 4.4 ps, from 0.6 and -9.3
 ps) and read setup WNS +2.9 ps, but the ECO's detailed route stopped three
 times on flop pins without an access point (DRT-1231), new pins each time, and
-the stage failed. The fifth pass therefore has no GDS and no sign-off run,
+the stage failed. A scratch run of the stage that destroyed every detailed
+wire first, as the first detailed route starts, passed the iteration where
+those attempts stopped, and the ECO stage now does the same; that route had
+not ended when this was written. The fifth pass therefore has no GDS and no
+sign-off run,
 and `make signoff` and `signoff run --release` have not run this time.
 `signoff/pending` lists what is open. Only SIGNOFF PASS is signed off, and
 release 1.0 is not declared.
