@@ -350,28 +350,29 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 puts "ECO_REPORT cells changed: [llength $changed], nets to route again: $rerouted"
+if {$rerouted} {
+  # The whole design is routed again from its guides, every detailed wire destroyed, as in the first detailed
+  # route. With the touched nets' wires alone destroyed, the fifth pass's ECO route stopped three times in its
+  # third iteration on flop pins without access point (DRT-1231) whose cells and neighbours the ECO had not
+  # changed; a scratch run of the same stage with every wire destroyed passed that iteration (2,114 violations
+  # after it).
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO_REPORT detailed wires destroyed on $destroyed nets, to route the whole design from its guides"
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco_congestion.rpt
 if {!$rerouted} {
   write_db $build_dir/5_3_eco.odb
   exit
 }
-
-# The whole design is routed again from its guides, every detailed wire destroyed, as in the first detailed
-# route. With the touched nets' wires alone destroyed, the fifth pass's ECO route stopped three times in its
-# third iteration on flop pins without access point (DRT-1231) whose cells and neighbours the ECO had not
-# changed; a scratch run of the same stage with every wire destroyed passed that iteration (2,114 violations
-# after it).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO_REPORT detailed wires destroyed on $destroyed nets, to route the whole design from its guides"
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That cell's
