@@ -42,9 +42,10 @@ of the routed database and its extracted wires) then destroyed every detailed
 wire before the route, keeping the guides, as the pass's first detailed route
 had started. Its route passed the third iteration, where all three attempts
 above had stopped, with no pin without access point: 22,171 violations after
-the first iteration, 2,114 after the third. It was still routing when this
-record was written; its end is not known here. The ECO stage now destroys
-every detailed wire before its route. Still open: the legaliser moves cells
+the first iteration, 2,114 after the third, and 0 after its last, in 1 hour
+9 minutes at 14 threads (peak 31.0 GB). The ECO stage now destroys every
+detailed wire before its route, in the same order as that run; the committed
+stage itself has not yet run through make. Still open: the legaliser moves cells
 whose threshold voltage alone changed. The stage
 unlocks every cell whose master changed, and of the 398 swapped (392 on the
 ``chain_in`` paths, 6 by the setup repair) only 76 kept their place: 529 cells

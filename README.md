@@ -27,8 +27,8 @@ ps) and read setup WNS +2.9 ps, but the ECO's detailed route stopped three
 times on flop pins without an access point (DRT-1231), new pins each time, and
 the stage failed. A scratch run of the stage that destroyed every detailed
 wire first, as the first detailed route starts, passed the iteration where
-those attempts stopped, and the ECO stage now does the same; that route had
-not ended when this was written. The fifth pass therefore has no GDS and no
+those attempts stopped and routed to 0 violations in 1 hour 9 minutes at 14
+threads; the ECO stage now does the same. The fifth pass therefore has no GDS and no
 sign-off run,
 and `make signoff` and `signoff run --release` have not run this time.
 `signoff/pending` lists what is open. Only SIGNOFF PASS is signed off, and
