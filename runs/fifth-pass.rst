@@ -109,3 +109,64 @@ hold WNS as the stage logs give them, both flow corners.
        11.2 ps, FF hold 4.4 ps); setup repair 6 swaps and 7 sizings, hold
        repair 1 buffer; setup WNS +2.9 ps, hold +4.4 ps; 529 cells changed,
        507 nets routed again
+
+Timing of the scratch ECO database
+----------------------------------
+
+The scratch ECO database above went through the finish stage (``make
+finish THREADS=14``, fill, extraction and GDS), and then through sign-off's
+timing checks alone, ``signoff run signoff/irc_node.toml --only slack,clocks
+-j 12``, and ``checks/chain_in_window.tcl`` at the three corners. This is not
+a sign-off run and not the flow's own database; it shows where the committed
+ECO stage should land. Sign-off's lines::
+
+    FAIL  slack   38 of 39 items passed
+      fail setup/func/SS: -0.007662 ns (at least 0), u_contrib.read_index[1]$_SDFFE_PN0P_/QN
+           to u_contrib.u_beat_data.q[42]$_DFF_P_/D; 1 of 25192 endpoints miss
+    FAIL  clocks  13 of 16 items passed
+      fail port_skew/func/SS/clk: 0.051005 ns (at most 0.05),
+           u_contrib.g_entry[1].g_lane[1].u_lane.q[12]$_DFF_P_/CLK at 0.3405, mean 0.2895;
+           4 of 566 port registers over
+      fail slew/func/TT: 67.913 ps (at most 60), u_proj.y_tag[19]$_DFF_P_/CLK; 2 of 12024 pins over
+      fail slew/shift/TT: the same two pins
+    figures: setup_slack_ns=-0.007662 hold_slack_ns=0.006213
+
+Hold passes in both modes at every corner, ``chain_in`` included (worst
++6.2 ps). The ``chain_in`` window check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lead derived (ps)
+     - Lead in the constraints (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Verdict
+   * - SS
+     - 57.8
+     - 62
+     - 5.6
+     - +103.8
+     - fails the 10 ps window margin
+   * - TT
+     - 71.2
+     - 74
+     - 87.7
+     - +42.4
+     - pass
+   * - FF
+     - 82.4
+     - 84
+     - 131.4
+     - +8.3
+     - pass
+
+The derived leads now lie under the constraints' at every corner, since the
+ECO stage's three ``chain_out`` delay buffers are in. Left open on this
+database: one setup endpoint at -7.7 ps in the contribution buffer's read
+path; the port register ``u_lane.q[12]`` still 51.0 ps behind the mean after
+its move up a tree buffer (limit 50); clock slew of 67.9 ps at TT on two
+clock pins (limit 60), which the third pass did not show; and the window's
+SS setup of 5.6 ps against the check's 10 ps margin. Not read yet: the paths
+behind each of these, and the clock tree around ``u_proj.y_tag``.

@@ -28,7 +28,12 @@ times on flop pins without an access point (DRT-1231), new pins each time, and
 the stage failed. A scratch run of the stage that destroyed every detailed
 wire first, as the first detailed route starts, passed the iteration where
 those attempts stopped and routed to 0 violations in 1 hour 9 minutes at 14
-threads; the ECO stage now does the same. The fifth pass therefore has no GDS and no
+threads; the ECO stage now does the same. On that scratch database,
+sign-off's timing checks alone (`--only slack,clocks`) read hold met
+everywhere (worst +6.2 ps, `chain_in` included), setup -7.7 ps at SS on one
+endpoint, port skew 51.0 ps (limit 50) and clock slew 67.9 ps at TT on two
+pins (limit 60); the `chain_in` window check passes at TT and FF and reads
+5.6 ps of SS setup against its 10 ps margin (`runs/fifth-pass.rst`). The fifth pass therefore has no GDS and no
 sign-off run,
 and `make signoff` and `signoff run --release` have not run this time.
 `signoff/pending` lists what is open. Only SIGNOFF PASS is signed off, and
