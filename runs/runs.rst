@@ -334,3 +334,13 @@ run give sign-off's own figures, with extracted wires.
      - 5,006 after the last attempt's second iteration
      -
      -
+   * - `Fifth pass <fifth-pass.rst>`_
+     - f2884ee
+     - scratch ECO route with every wire destroyed, finish; sign-off slack and clocks alone
+     - -7.7
+     -
+     - 6.2
+     -
+     - 0
+     -
+     -
