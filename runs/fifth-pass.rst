@@ -168,5 +168,15 @@ database: one setup endpoint at -7.7 ps in the contribution buffer's read
 path; the port register ``u_lane.q[12]`` still 51.0 ps behind the mean after
 its move up a tree buffer (limit 50); clock slew of 67.9 ps at TT on two
 clock pins (limit 60), which the third pass did not show; and the window's
-SS setup of 5.6 ps against the check's 10 ps margin. Not read yet: the paths
-behind each of these, and the clock tree around ``u_proj.y_tag``.
+SS setup of 5.6 ps against the check's 10 ps margin.
+
+The setup path, read in sign-off's SS report: ``u_contrib.read_index[1]``
+(SDFHx4 SLVT, 20 loads) drives a daisy chain of ten BUFx16f RVT buffers
+(``load_slew2664`` to ``wire2616``, 24 to 38 loads each), 599 ps from the
+register's output to the last of them, before seven gates into
+``u_beat_data.q[42]``. The index's fanout is served by one chain of repeaters
+in series. Swapping those RVT buffers to a faster threshold voltage, or a
+buffer tree or a copy of the index register for each group of loads, would
+shorten it; the flow's own timing read +2.9 ps on this path's group in the
+ECO stage, where sign-off reads -7.7. Not read yet: the clock tree around
+``u_proj.y_tag[19]``, whose clock pin has the slew of 67.9 ps at TT.
