@@ -177,6 +177,7 @@ register's output to the last of them, before seven gates into
 ``u_beat_data.q[42]``. The index's fanout is served by one chain of repeaters
 in series. Swapping those RVT buffers to a faster threshold voltage, or a
 buffer tree or a copy of the index register for each group of loads, would
-shorten it; the flow's own timing read +2.9 ps on this path's group in the
-ECO stage, where sign-off reads -7.7. Not read yet: the clock tree around
+shorten it. The flow's own figures read setup WNS +2.9 ps over the whole
+design in the ECO stage, before its route; sign-off reads -7.7 ps here after
+it. Not read yet: the clock tree around
 ``u_proj.y_tag[19]``, whose clock pin has the slew of 67.9 ps at TT.
