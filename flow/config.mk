@@ -95,9 +95,20 @@ ROUTING_LAYER_ADJUSTMENT = 0.25
 ECO_HOLD_MARGIN  = 5
 # Setup kept above this on the extracted wires, for what the detailed route of the ECO changes
 ECO_SETUP_MARGIN = 5
-# The chain_in capture registers' own hold buffers, and the setup at SS that each must leave
+# Endpoints under this at the slow corner get LVT cells in place of RVT on their worst path
+ECO_LVT_SWAP_MARGIN = 25
+# Register clock pins over this slew at the slow corner get a buffer of their own (sign-off allows 60 ps at TT)
+CLOCK_SLEW_TARGET = 50
+CLOCK_SLEW_BUFFER = BUFx4_ASAP7_75t_SL
+# The chain_in capture registers' own hold buffers, and the two ends of their window on the extracted wires. The
+# ECO's figures leave out the new buffers' wires: on the fifth pass its detailed route then gave these paths
+# 5.6 ps less setup at SS and 3.9 ps more hold at FF than the stage had read, and the window check wants 10 ps
+# of setup at SS.
 CHAIN_IN_HOLD_BUFFER = BUFx2_ASAP7_75t_SL
-CHAIN_IN_SETUP_FLOOR = 2
+CHAIN_IN_SETUP_FLOOR = 18
+CHAIN_IN_HOLD_TARGET = 2
+CHAIN_IN_HOLD_FLOOR  = 0
+CHAIN_IN_SETUP_LIMIT = 8
 # On the extracted wires: the chain_out setup slack kept, and the chain_in capture registers' limit to the mean
 # (sign-off's is 50 ps)
 CHAIN_OUT_ROUTED_MARGIN = 10

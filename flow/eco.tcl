@@ -145,9 +145,12 @@ puts "ECO_REPORT chain_in capture registers: $returned clock delay buffers remov
 
 # LATE PORT REGISTERS
 # The detailed clock wires can leave port registers deep in a gated subtree later than the global routes did.
-# Each one more than PORT_SKEW_TARGET behind the mean at a corner moves up to the input of its tree buffer.
-# The scan chains' first and last flops count too, since sign-off times them against the scan ports: the third
-# pass's four late port registers were chain ends in the sample buffer's gated subtree.
+# Each one more than PORT_SKEW_TARGET behind the mean at a corner moves up the tree, one buffer at a time, until
+# the input of the buffer above reaches the target, or the next driver is a clock gate. The arrivals are all
+# read before any move, since a net that gains a pin loses its extracted parasitics. The scan chains' first and
+# last flops count too, since sign-off times them against the scan ports: the third pass's four late port
+# registers were chain ends in the sample buffer's gated subtree. On the fifth pass one move up left a lane
+# register of the contribution buffer 51 ps behind the mean at SS.
 set skipped_inputs [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode}]
 set port_pins {}
 foreach port [get_ports -filter "direction == input" *] {
@@ -160,38 +163,103 @@ foreach port [get_ports -filter "direction == output" *] {
     lappend port_pins {*}[get_fanin -to $port -startpoints_only -only_cells -flat]
   }
 }
-set raised {}
-foreach register [lsort -unique $port_pins] {
-  set inst [sta::sta_to_db_inst $register]
-  set term [$inst findITerm CLK]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-    continue
-  }
-  set pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+proc latest_offset {pin means} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $arrivals clk]} {
-    continue
+    return ""
   }
   set latest -1e9
   dict for {corner time} [dict get $arrivals clk] {
     set latest [expr {max($latest, [sta::time_sta_ui $time] - [dict get $means $corner])}]
   }
-  if {$latest <= $::env(PORT_SKEW_TARGET)} {
+  return $latest
+}
+set moves {}
+set raised {}
+foreach register [lsort -unique $port_pins] {
+  set term [[sta::sta_to_db_inst $register] findITerm CLK]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
     continue
   }
+  set pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+  set latest [latest_offset $pin $means]
+  if {$latest eq "" || $latest <= $::env(PORT_SKEW_TARGET)} {
+    continue
+  }
+  set late $latest
+  set target ""
+  set level 0
+  while {$late > $::env(PORT_SKEW_TARGET)} {
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver [get_cells -of_objects $driver_pin]
+    if {![string match clkbuf_* [get_full_name $driver]] || ![string match BUF* [get_property $driver ref_name]]} {
+      break
+    }
+    set pin [get_pins -of_objects $driver -filter "lib_pin_name == A"]
+    set late [latest_offset $pin $means]
+    set target [[sta::sta_to_db_pin $pin] getNet]
+    incr level
+  }
+  if {$target ne ""} {
+    lappend moves [list $term $target]
+    lappend raised [format "%s %.1f %d" [[$term getInst] getName] $latest $level]
+  }
+}
+foreach move $moves {
+  reconnect {*}$move
+}
+puts "ECO_REPORT port registers moved up the tree (name, ps behind the mean, levels): [llength $raised] ($raised)"
+
+# CLOCK PIN SLEW
+# A register far from the rest of its leaf net sees the wire's slope: on the fifth pass two tag registers of the
+# projection unit, 60 um from their leaf buffer, read 68 ps at TT against sign-off's 60. Such registers get a
+# buffer of their own half way along, which halves the wire that each side drives. Clock gates are left out:
+# their pins are not register clock pins, and their slope comes from the load rather than the wire.
+set slew_master [[ord::get_db] findMaster $::env(CLOCK_SLEW_BUFFER)]
+set far_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_TARGET)} {
+    set term [sta::sta_to_db_pin $pin]
+    dict lappend far_sinks [[$term getNet] getName] $term
+  }
+}
+set slew_buffers {}
+dict for {net_name terms} $far_sinks {
+  set net [$block findNet $net_name]
   set driver ""
-  foreach load [[$term getNet] getITerms] {
-    if {[$load isOutputSignal]} {
-      set driver [$load getInst]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
     }
   }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq ""} {
     continue
   }
-  reconnect $term [[$driver findITerm A] getNet]
-  lappend raised [format "%s %.1f" [$inst getName] $latest]
+  set x 0
+  set y 0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set name clock_slew_buffer_[llength $slew_buffers]
+  set buffer [odb::dbInst_create $block $slew_master $name]
+  set buffer_net [odb::dbNet_create $block ${name}_out]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach term $terms {
+    reconnect $term $buffer_net
+  }
+  $buffer setLocation [expr {($driver_x + $x / [llength $terms]) / 2}] [expr {($driver_y + $y / [llength $terms]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend slew_buffers "$net_name [llength $terms]"
 }
-puts "ECO_REPORT port registers moved up a tree buffer: [llength $raised] ($raised)"
+puts "ECO_REPORT clock pins over $::env(CLOCK_SLEW_TARGET) ps of slew given a buffer: [llength $slew_buffers] nets ($slew_buffers)"
 
 # CHAIN_IN PATHS ON SLVT
 # The chain_in window binds the hold at FF and the setup at SS of the same paths. An SLVT buffer's FF delay is a
@@ -216,10 +284,14 @@ report_chain_in swapped
 
 # CHAIN_IN HOLD
 # Each capture register's data pin gets SLVT buffers in front of it, one at a time, while its hold at the fast
-# corner is under ECO_HOLD_MARGIN, and only while its setup at the slow corner stays at or above
-# CHAIN_IN_SETUP_FLOOR. In a trial on placement estimates of a global-route database, the resizer's hold repair
-# stopped after 195 buffers with these pins' hold still 57.0 ps short at FF and 45.8 ps of setup left at SS; the
-# cause inside the resizer was not traced.
+# corner is under CHAIN_IN_HOLD_TARGET, and only while its setup at the slow corner stays at or above
+# CHAIN_IN_SETUP_FLOOR. A buffer gives about 10 ps of hold at FF, more than the window leaves to spare, so a
+# register that stops short of the target then has its buffers made slower one at a time (SLVT to LVT, then to
+# RVT: about 1 and 2 ps more at FF for 3 and 5 ps at SS), under the same floor. A register still under
+# CHAIN_IN_HOLD_FLOOR takes further steps down to CHAIN_IN_SETUP_LIMIT, since sign-off's hold has no margin to
+# give and the window check's setup margin is the project's own. In a trial on placement estimates of a
+# global-route database, the resizer's hold repair stopped after 195 buffers with these pins' hold still 57.0 ps
+# short at FF and 45.8 ps of setup left at SS; the cause inside the resizer was not traced.
 proc endpoint_slack {pin corner side} {
   set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1] 0]
   if {$path eq ""} {
@@ -229,30 +301,78 @@ proc endpoint_slack {pin corner side} {
 }
 set hold_buffer_master [[ord::get_db] findMaster $::env(CHAIN_IN_HOLD_BUFFER)]
 set chain_in_buffers 0
-foreach pin [get_fanout -from [get_ports chain_in_*] -endpoints_only -flat] {
+set chain_in_slower 0
+
+# One buffer more in front of the pin; kept only if setup stays at or above the floor
+proc add_hold_buffer {pin floor} {
   set term [sta::sta_to_db_pin $pin]
-  while {[endpoint_slack $pin fast min] < $::env(ECO_HOLD_MARGIN)} {
-    set net [$term getNet]
-    set name chain_in_hold_$chain_in_buffers
-    set buffer [odb::dbInst_create $block $hold_buffer_master $name]
-    set buffer_net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm A] connect $net
+  set net [$term getNet]
+  set name chain_in_hold_$::chain_in_buffers
+  set buffer [odb::dbInst_create $::block $::hold_buffer_master $name]
+  set buffer_net [odb::dbNet_create $::block ${name}_out]
+  [$buffer findITerm A] connect $net
+  $term disconnect
+  $term connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation {*}[[$term getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  if {[endpoint_slack $pin slow max] < $floor} {
     $term disconnect
-    $term connect $buffer_net
-    [$buffer findITerm Y] connect $buffer_net
-    $buffer setLocation {*}[[$term getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    if {[endpoint_slack $pin slow max] < $::env(CHAIN_IN_SETUP_FLOOR)} {
-      $term disconnect
-      $term connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffer_net
+    $term connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    return ""
+  }
+  lappend ::touched_nets $net
+  incr ::chain_in_buffers
+  return $name
+}
+
+# One of the pin's buffers a threshold voltage slower; kept only if setup stays at or above the floor
+proc slow_hold_buffer {pin buffers floor} {
+  foreach from {SL L} to {L R} {
+    foreach name $buffers {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regsub "_$from\$" $master "_$to" slower]} {
+        continue
+      }
+      replace_cell $cell $slower
+      if {[endpoint_slack $pin slow max] < $floor} {
+        replace_cell $cell $master
+        return 0
+      }
+      incr ::chain_in_slower
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach pin [get_fanout -from [get_ports chain_in_*] -endpoints_only -flat] {
+  set buffers {}
+  while {[endpoint_slack $pin fast min] < $::env(CHAIN_IN_HOLD_TARGET)} {
+    set name [add_hold_buffer $pin $::env(CHAIN_IN_SETUP_FLOOR)]
+    if {$name eq ""} {
       break
     }
-    lappend touched_nets $net
-    incr chain_in_buffers
+    lappend buffers $name
+  }
+  while {[endpoint_slack $pin fast min] < $::env(CHAIN_IN_HOLD_TARGET)
+         && [slow_hold_buffer $pin $buffers $::env(CHAIN_IN_SETUP_FLOOR)]} {
+  }
+  while {[endpoint_slack $pin fast min] < $::env(CHAIN_IN_HOLD_FLOOR)} {
+    if {[slow_hold_buffer $pin $buffers $::env(CHAIN_IN_SETUP_LIMIT)]} {
+      continue
+    }
+    set name [add_hold_buffer $pin $::env(CHAIN_IN_SETUP_LIMIT)]
+    if {$name eq ""} {
+      break
+    }
+    lappend buffers $name
   }
 }
+puts "ECO_REPORT chain_in hold buffers made slower by a threshold voltage: $chain_in_slower"
 puts "ECO_REPORT chain_in hold buffers: $chain_in_buffers"
 report_chain_in buffered
 
@@ -263,19 +383,110 @@ report_chain_in buffered
 # voltage and stopped at -5.1 ps on this block's fifth pass; without, it reached +2.9 ps.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -match_cell_footprint
+
+# SETUP MARGIN ON LVT
+# The detailed route that follows moves single paths by more than the repair's margin: on the fifth pass the
+# select fan-out of the contribution buffer (ten RVT BUFx16f in series) read +8.6 ps before the ECO and -7.7 ps
+# after it, with every wire routed again. Every RVT cell on the worst path to an endpoint under
+# ECO_LVT_SWAP_MARGIN at the slow corner becomes LVT, which has the same shapes, until none is left.
+set lvt_swaps 0
+set lvt_endpoints 0
+for {set round 0} {$round < 4} {incr round} {
+  set swapped_now 0
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_LVT_SWAP_MARGIN) \
+    -group_path_count 10000 -endpoint_path_count 1]
+  if {$round == 0} {
+    set lvt_endpoints [llength $ends]
+  }
+  foreach end $ends {
+    foreach path_pin [[$end path] pins] {
+      set cell [get_cells -of_objects $path_pin]
+      if {[regexp {^(.+_ASAP7_75t_)R$} [get_property $cell ref_name] -> stem]} {
+        if {![replace_cell $cell ${stem}L]} {
+          error "ECO: [get_full_name $cell] could not become ${stem}L"
+        }
+        incr swapped_now
+      }
+    }
+  }
+  incr lvt_swaps $swapped_now
+  if {!$swapped_now} {
+    break
+  }
+}
+puts "ECO_REPORT setup paths under $::env(ECO_LVT_SWAP_MARGIN) ps at the slow corner: $lvt_endpoints endpoints,\
+ $lvt_swaps cells swapped from RVT to LVT, [llength [find_timing_paths -path_delay max -corner slow \
+ -slack_max $::env(ECO_LVT_SWAP_MARGIN) -group_path_count 10000 -endpoint_path_count 1]] endpoints left under it"
+
+# HOLD REPAIR
+# The chain_in paths are kept out of it, up to their capture registers: their buffers above hold each one's setup
+# at SS at CHAIN_IN_SETUP_FLOOR, which the resizer's repair would spend.
+set capture_registers [get_fanout -from [get_ports chain_in_*] -endpoints_only -only_cells -flat]
+set protected {}
+foreach cell [get_fanout -from [get_ports chain_in_*] -only_cells -flat] {
+  if {[lsearch -exact $capture_registers $cell] >= 0} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lappend protected $inst
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend protected [$term getNet]
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[string match chain_in_* [$port getName]]} {
+    lappend protected [$port getNet]
+  }
+}
+foreach object $protected {
+  $object setDoNotTouch 1
+}
 set other_buffers [get_lib_cells {*/BUFx*_ASAP7_75t_R */BUFx*_ASAP7_75t_L}]
 set_dont_use $other_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 unset_dont_use $other_buffers
+foreach object $protected {
+  $object setDoNotTouch 0
+}
 report_chain_in repaired
 report_stage repaired
 
-# Only new and resized cells may move; every other cell keeps its place and its wires
+# A cell swapped for another threshold voltage has the same pins and the same obstructions on the routing and
+# cut layers (only the implant layers differ)
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+# Only new and resized cells may move; every other cell keeps its place, a threshold-voltage swap included (on
+# the fifth pass the legaliser moved 322 of 398 swapped cells while they were left free)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  set old_master [lindex [dict get $before $name] 0]
+  if {$old_master eq [[$inst getMaster] getName]
+      || [master_shapes [[ord::get_db] findMaster $old_master]] eq [master_shapes [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -303,26 +514,6 @@ proc destroy_wires {insts} {
     }
   }
   return $count
-}
-
-# A cell swapped for another threshold voltage keeps its wires, since its pins and its obstructions on the
-# routing and cut layers are the same shapes (only the implant layers differ)
-proc master_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
-      continue
-    }
-    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [lsort $shapes]
 }
 
 set changed {}
