@@ -388,7 +388,22 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 # The detailed route that follows moves single paths by more than the repair's margin: on the fifth pass the
 # select fan-out of the contribution buffer (ten RVT BUFx16f in series) read +8.6 ps before the ECO and -7.7 ps
 # after it, with every wire routed again. Every RVT cell on the worst path to an endpoint under
-# ECO_LVT_SWAP_MARGIN at the slow corner becomes LVT, which has the same shapes, until none is left.
+# ECO_LVT_SWAP_MARGIN at the slow corner becomes LVT, which has the same shapes, until none is left. A path
+# starts at the clock source, so cells that drive a clock net are skipped: a faster clock delay cell would launch
+# chain_out earlier, or move a port register toward the edge of its window. The chain_in hold buffers keep the
+# threshold voltage chosen for them above.
+proc drives_clock {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set lvt_swaps 0
 set lvt_endpoints 0
 for {set round 0} {$round < 4} {incr round} {
@@ -401,6 +416,9 @@ for {set round 0} {$round < 4} {incr round} {
   foreach end $ends {
     foreach path_pin [[$end path] pins] {
       set cell [get_cells -of_objects $path_pin]
+      if {[drives_clock $cell] || [string match chain_in_hold_* [get_full_name $cell]]} {
+        continue
+      }
       if {[regexp {^(.+_ASAP7_75t_)R$} [get_property $cell ref_name] -> stem]} {
         if {![replace_cell $cell ${stem}L]} {
           error "ECO: [get_full_name $cell] could not become ${stem}L"
