@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts global-route route eco finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
+.PHONY: all synth floorplan pdn place cts global-route route eco vt-swap finish ci-flow check-floorplan check-floorplan-bad ir-drop clean FORCE
 all: finish
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -46,6 +46,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 global-route: $(BUILD_DIR)/5_1_global_route.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
+vt-swap: $(BUILD_DIR)/5_4_vt_swap.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # SYNTHESIS
@@ -153,10 +154,21 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call run,$(OPENROAD_RUN) flow/eco.tcl,$(LOG_DIR)/5_3_eco.log)
 	@grep -h 'PLACE_REPORT\|ECO_REPORT\|Total number of violations\|Number of violations' $(LOG_DIR)/5_3_eco.log | tail -6
 
+# THRESHOLD-VOLTAGE SWAPS ON THE ECO'S WIRES
+# The last setup, hold and chain_in misses on the extracted wires of the ECO's route; no routing follows
+export VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD
+$(STAMP_DIR)/vt_swap.sha: $(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC),VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD)
+
+$(BUILD_DIR)/5_4_vt_swap.odb: $(STAMP_DIR)/vt_swap.sha
+	$(call run,EXTRACT_DB=$(BUILD_DIR)/5_3_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/5_4_extract.log)
+	$(call run,$(OPENROAD_RUN) flow/vt_swap.tcl,$(LOG_DIR)/5_4_vt_swap.log)
+	@grep -h 'PLACE_REPORT\|VT_REPORT' $(LOG_DIR)/5_4_vt_swap.log
+
 # FINISH
 export FILL_CELLS
-$(STAMP_DIR)/finish.sha: $(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/finish.tcl flow/extract.tcl FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/finish.tcl flow/extract.tcl,FILL_CELLS)
+$(STAMP_DIR)/finish.sha: $(BUILD_DIR)/5_4_vt_swap.odb flow/common.tcl flow/finish.tcl flow/extract.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/5_4_vt_swap.odb flow/common.tcl flow/finish.tcl flow/extract.tcl,FILL_CELLS)
 
 # The final wires are extracted for the project's own timing checks; sign-off extracts its own
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha

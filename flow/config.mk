@@ -114,6 +114,14 @@ CHAIN_IN_SETUP_LIMIT = 8
 CHAIN_OUT_ROUTED_MARGIN = 10
 CHAIN_IN_SKEW_LIMIT = 45
 
+# THRESHOLD-VOLTAGE SWAPS
+# Kept on the extracted wires of the ECO's route, which sign-off's extraction matched within a picosecond on the
+# fifth pass's scratch database; the chain_in window check wants 10 ps of setup at SS
+VT_SETUP_MARGIN = 2
+VT_HOLD_MARGIN  = 1
+CHAIN_IN_WINDOW_SETUP = 11
+CHAIN_IN_WINDOW_HOLD  = 1
+
 # FINISH
 # One set a Vt, since a filler must match the implant of its neighbours
 FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_design $build_dir/5_3_eco.odb 1
+load_design $build_dir/5_4_vt_swap.odb 1
 set_propagated_clock [all_clocks]
 
 # FILL
