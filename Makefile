@@ -306,6 +306,7 @@ check-hop-bad:
 # layout picture in runs/ are written again from the final database.
 SIGNOFF_CHECKS = \
   "env -u FLOW_SCAN_FREE signoff run signoff/irc_node.toml -j $(THREADS) --record" \
+  "$(MAKE) --no-print-directory path-excerpts" \
   "checks/four_state/run.sh" \
   "checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v" \
   "$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb" \
@@ -320,6 +321,17 @@ signoff: views
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; sh -c "$$check" || { echo "== FAILED: $$check"; status=1; }; \
 	done; exit $$status
+
+# WORST PATHS
+# Sign-off's worst setup path at SS and worst hold path at FF in the functional mode, copied into runs/paths
+SIGNOFF_TIMING = build/signoff/$(DESIGN)/timing/func
+.PHONY: path-excerpts
+path-excerpts:
+	@mkdir -p runs/paths
+	$(PYTHON) checks/path_excerpt.py $(SIGNOFF_TIMING)/SS/setup.rpt runs/paths/setup_ss.txt \
+	  --title "Worst setup path at SS, functional mode: sign-off run of make signoff at commit $(SIGNOFF_COMMIT)"
+	$(PYTHON) checks/path_excerpt.py $(SIGNOFF_TIMING)/FF/hold.rpt runs/paths/hold_ff.txt \
+	  --title "Worst hold path at FF, functional mode: sign-off run of make signoff at commit $(SIGNOFF_COMMIT)"
 
 # POWER RATIOS
 # The three workloads on the final netlist, their reports at TT with extracted wires and the two ratios against
