@@ -158,7 +158,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 # The last setup, hold and chain_in misses on the extracted wires of the ECO's route; no routing follows
 export VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD
 $(STAMP_DIR)/vt_swap.sha: $(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC),VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD)
+	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC),VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD CLOCK_SLEW_TARGET)
 
 $(BUILD_DIR)/5_4_vt_swap.odb: $(STAMP_DIR)/vt_swap.sha
 	$(call run,EXTRACT_DB=$(BUILD_DIR)/5_3_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/5_4_extract.log)

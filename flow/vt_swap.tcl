@@ -71,6 +71,17 @@ proc neighbour_vt {cell direction} {
   return $name
 }
 
+# Endpoint pins and the pins of their worst paths under a slack, read before any change, since a change makes the
+# timer's path objects stale
+proc short_paths {side corner slack} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $side -corner $corner -slack_max $slack -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    lappend found [$end pin] [[$end path] pins]
+  }
+  return $found
+}
+
 set chain_in_endpoints [get_fanout -from [get_ports chain_in_*] -endpoints_only -flat]
 set chain_in_names [lmap pin $chain_in_endpoints {get_full_name $pin}]
 set faster 0
@@ -81,12 +92,11 @@ set slower 0
 # voltage faster, round by round
 for {set round 0} {$round < 6} {incr round} {
   set swapped_now 0
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::env(VT_SETUP_MARGIN) \
-    -group_path_count 1000 -endpoint_path_count 1] {
-    if {[get_full_name [$end pin]] in $chain_in_names} {
+  foreach {pin path_pins} [short_paths max slow $::env(VT_SETUP_MARGIN)] {
+    if {[get_full_name $pin] in $chain_in_names} {
       continue
     }
-    foreach path_pin [[$end path] pins] {
+    foreach path_pin $path_pins {
       set cell [get_cells -of_objects $path_pin]
       if {[drives_clock $cell] || [string match chain_in_hold_* [get_full_name $cell]]} {
         continue
@@ -105,16 +115,91 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "VT_REPORT setup: $faster cells one threshold voltage faster"
 
-# HOLD
-# On the worst path to an endpoint under VT_HOLD_MARGIN at the fast corner, one cell at a time becomes one threshold
-# voltage slower while the worst setup through it at the slow corner stays at VT_SETUP_MARGIN
-foreach end [find_timing_paths -path_delay min -corner fast -slack_max $::env(VT_HOLD_MARGIN) \
-  -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [$end pin]
+# CAPTURE CLOCK
+# An endpoint still short after that has no faster cell left on its data path (on the sixth pass, the covariance
+# write-back, SLVT from end to end). The leaf buffer that clocks its register then becomes one threshold voltage
+# slower, which delays the capture clock of that leaf alone, while every register on the leaf keeps
+# VT_HOLD_MARGIN of hold at FF and VT_SETUP_MARGIN on the paths that it launches, and its clock pins stay under
+# CLOCK_SLEW_TARGET. A leaf that clocks a port register is left alone, since sign-off holds those to the mean.
+set skipped_inputs [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode}]
+set port_registers {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[lsearch -exact $skipped_inputs $port] < 0} {
+    lappend port_registers {*}[lmap cell [get_fanout -from $port -endpoints_only -only_cells -flat] {get_full_name $cell}]
+  }
+}
+foreach port [get_ports -filter "direction == output" *] {
+  lappend port_registers {*}[lmap cell [get_fanin -to $port -startpoints_only -only_cells -flat] {get_full_name $cell}]
+}
+set port_registers [lsort -unique $port_registers]
+
+proc leaf_keeps_margins {sinks} {
+  foreach sink $sinks {
+    if {[get_property $sink slew_max] > $::env(CLOCK_SLEW_TARGET)} {
+      return 0
+    }
+    set cell [get_cells -of_objects $sink]
+    set data_pins [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+    set path [lindex [find_timing_paths -to $data_pins -path_delay min -corner fast -group_path_count 1] 0]
+    if {$path ne "" && [sta::time_sta_ui [$path slack]] < $::env(VT_HOLD_MARGIN)} {
+      return 0
+    }
+    if {[worst_slack_through $cell slow max] < $::env(VT_SETUP_MARGIN)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaf_steps 0
+foreach {pin path_pins} [short_paths max slow $::env(VT_SETUP_MARGIN)] {
   if {[get_full_name $pin] in $chain_in_names} {
     continue
   }
-  foreach path_pin [lreverse [[$end path] pins]] {
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+  if {![llength $clock_pin]} {
+    continue
+  }
+  set clock_net [get_nets -of_objects $clock_pin]
+  set leaf [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+  if {![string match BUF* [get_property $leaf ref_name]]} {
+    continue
+  }
+  set sinks [get_pins -of_objects $clock_net -filter "direction == input"]
+  set clocks_port_register 0
+  foreach sink $sinks {
+    if {[get_full_name [get_cells -of_objects $sink]] in $port_registers} {
+      set clocks_port_register 1
+    }
+  }
+  if {$clocks_port_register} {
+    continue
+  }
+  while {[endpoint_slack $pin slow max] < $::env(VT_SETUP_MARGIN)} {
+    set master [neighbour_vt $leaf slower]
+    if {$master eq ""} {
+      break
+    }
+    set old [get_property $leaf ref_name]
+    replace_cell $leaf $master
+    if {![leaf_keeps_margins $sinks]} {
+      replace_cell $leaf $old
+      break
+    }
+    incr leaf_steps
+    puts "VT_REPORT capture clock: [get_full_name $leaf] now $master for [get_full_name $pin]"
+  }
+}
+puts "VT_REPORT capture clock: $leaf_steps leaf buffers one threshold voltage slower"
+
+# HOLD
+# On the worst path to an endpoint under VT_HOLD_MARGIN at the fast corner, one cell at a time becomes one threshold
+# voltage slower while the worst setup through it at the slow corner stays at VT_SETUP_MARGIN
+foreach {pin path_pins} [short_paths min fast $::env(VT_HOLD_MARGIN)] {
+  if {[get_full_name $pin] in $chain_in_names} {
+    continue
+  }
+  foreach path_pin [lreverse $path_pins] {
     if {[endpoint_slack $pin fast min] >= $::env(VT_HOLD_MARGIN)} {
       break
     }
