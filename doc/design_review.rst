@@ -176,11 +176,11 @@ Second review
        at SS than at FF, while the corners differ by about two.
      - medium
      - The minimum input delay is set for each corner from that corner's early
-       ``chain_out`` launch (-200 ps at SS, -150 at TT, -100 at FF). Not yet
-       fixed in the layout: after the clock tree of 0e9ee74 the check reads
-       hold -148.4 ps with setup +6.8 ps at SS, and hold -60.2 ps at FF, so
-       the case still stands and is listed as open. T1 and T2 below take it
-       further.
+       ``chain_out`` launch (-200 ps at SS, -150 at TT, -100 at FF). After
+       the clock tree of 0e9ee74 the check read hold -148.4 ps with setup
+       +6.8 ps at SS, and hold -60.2 ps at FF. T1 and T2 below took it
+       further; on the final database (``runs/sixth-pass.rst``) hold is met
+       at every corner with 13.4 ps of setup at SS.
      - ``checks/chain_in_window.tcl`` at SS and FF, one corner a session
 
 Third review
@@ -206,9 +206,13 @@ gates' subtrees. The figures are from the clock-tree database of 49e81ec.
        its target further out of reach: hold -122.2 ps with setup +52.8 ps
        at SS after the tree.
      - high
-     - Not fixed in this pass. Clock the ``chain_in`` capture registers from
-       an early branch at the west pins, listed as a timing offset, which gives
-       about +30 ps at 130 ps of insertion; or a shorter tree. Listed as open.
+     - The capture registers stay on the balanced tree, whose mean is 289 ps
+       at SS. ``chain_out`` launches four delay cells later, the ``chain_in``
+       paths are SLVT with hold buffers of their own, balanced by the ECO
+       stage between setup at SS and hold at FF, and the threshold-voltage
+       stage trims them on the final wires. Final database: SS setup 13.4 ps,
+       hold +99.2, +38.6 and +3.2 ps at SS, TT and FF
+       (``runs/sixth-pass.rst``).
      - ``checks/chain_in_window.tcl``; sign-off ``slack``
    * - T2
      - The per-corner leads (200, 150, 100 ps) are not derived from the tree
@@ -216,18 +220,21 @@ gates' subtrees. The figures are from the clock-tree database of 49e81ec.
        true lead there may be near 200 ps, not 100; at TT the required delay
        exceeds the setup cap by about 24 ps.
      - high
-     - Not fixed in this pass. Derive each corner's lead on the routed
-       database from the mean arrival and the ``chain_out`` launch, and let
-       the check fail when a written figure is smaller.
-     - ``checks/chain_in_window.tcl`` (to be extended)
+     - The check derives each corner's lead on the routed database from the
+       mean arrival and the earliest ``chain_out`` change at a 10 fF hop, and
+       fails when the SDC's figure is smaller (``make chain-window-bad``).
+       Final database: 61.4, 73.3 and 83.5 ps derived against 62, 74 and 84
+       in the SDC.
+     - ``checks/chain_in_window.tcl``
    * - T3
      - The root buffer is placed away from the ``clk`` pin, so the port net
        carries about 43 fF: 140 ps of slew at SS and a ``chain_out`` branch
        about 40 ps slower than before, against an output budget that the first
        pass missed by 11.8 ps.
      - medium
-     - Not fixed in this pass. Place the root buffer at the pin and hang both
-       ``chain_out`` branches from it.
+     - The clock tree stage places the root buffer in the first row inside
+       the pin, and both ``chain_out`` branches hang from it through their
+       launch delay cells. Final database: output setup +12.3 ps at SS.
      - sign-off ``slack`` (output setup), ``clocks``
    * - T4
      - Without the balance, ungated port registers sit about 100 to 120 ps

@@ -7,10 +7,9 @@ copies apart. These notes are for the integrator. They say how copies are
 joined and configured, and which figures of the macro the chip's own timing,
 grid and test must respect.
 
-Every figure names the run it comes from. "Second pass" is the routed database
-of the second full pass (RTL 49e81ec), with its hand-off views from
-``make views``. "Pass3" is the whole sign-off run on that layout. These
-figures will be replaced with those of the final database.
+Every figure names the run it comes from. "Final" is the database of ``make
+signoff`` at commit df2b6c7 (RTL f2884ee) and its hand-off views from ``make
+views``, on which sign-off passed (run record Sixth pass).
 
 Joining a chain
 ---------------
@@ -201,48 +200,54 @@ the registers.
      - FF
      - Source
    * - mean clock arrival, as sign-off's ``clocks`` check takes it
-     - 288.5 ps
-     - 227.8 ps
-     - 196.3 ps
-     - third pass, ``checks/chain_in_window.tcl`` (sign-off ``clocks``: 288.5 ps at SS)
+     - 289.4 ps
+     - 228.7 ps
+     - 197.5 ps
+     - final, sign-off ``clocks``
    * - earliest register (``chain_out`` branch)
-     - 52.0 ps
-     - no view
-     - 27.9 ps
-     - second pass, Liberty ``min_clock_tree_path``
+     - 128.0 ps
+     - 93.8 ps
+     - 74.5 ps
+     - final, Liberty ``min_clock_tree_path``, rising edge
    * - latest register
-     - 403.5 ps
-     - no view
-     - 281.8 ps
-     - second pass, Liberty ``max_clock_tree_path``
-   * - ``chain_out`` valid after the ``clk`` pin, into 1.44 fF
-     - 157 to 183 ps
-     - no view
-     - 81 to 94 ps
-     - second pass, Liberty
+     - 361.2 ps
+     - 288.7 ps
+     - 252.4 ps
+     - final, Liberty ``max_clock_tree_path``, rising edge
+   * - ``chain_out`` change after the ``clk`` pin, into 1.44 fF
+     - 230.1 to 241.2 ps
+     - 165.9 to 171.4 ps
+     - 128.1 to 132.6 ps
+     - final, Liberty
    * - ``chain_in`` hold after the ``clk`` pin
-     - 144.1 ps
-     - no view
-     - 116.0 ps
-     - second pass, Liberty
+     - 72.9 ps
+     - 72.0 ps
+     - 72.9 ps
+     - final, Liberty
    * - ``chain_in`` lead *L* derived from the tree at a 10 fF hop
-     - 106.4 ps
-     - 105.1 ps
-     - 107.3 ps
-     - third pass, ``checks/chain_in_window.tcl``
+     - 61.4 ps
+     - 73.3 ps
+     - 83.5 ps
+     - final, ``checks/chain_in_window.tcl``
    * - ``chain_in`` minimum input delay in the SDC
-     - -128 ps
-     - -127 ps
-     - -126 ps
+     - -62 ps
+     - -74 ps
+     - -84 ps
      - ``constraints/irc_node_chain_in.sdc``
    * - ``chain_in`` pin capacitance
-     - 0.63 to 0.76 fF
-     - no view
-     - 0.70 to 0.83 fF
-     - second pass, Liberty
+     - 0.68 to 1.29 fF
+     - 0.71 to 1.33 fF
+     - 0.76 to 1.38 fF
+     - final, Liberty
 
-The ``ring_clk`` mean arrival is 140.3 ps at SS, 106.0 ps at TT and 88.1 ps at
-FF (pass3).
+The ``ring_clk`` mean arrival is 140.8 ps at SS, 106.4 ps at TT and 88.3 ps at
+FF (final, sign-off ``clocks``).
+
+The Liberty views hold nominal delays, without the derates, the clock
+uncertainty and the reconvergence credit that sign-off applies. The
+``chain_out`` launch stands four delay cells later than the tree first built
+it, which widens the ``chain_in`` window of the next node. The earliest
+register therefore arrives later than the 100 to 120 ps of the plan.
 
 The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
 within 25 ps of each other, in either direction and at every corner. This is
@@ -254,8 +259,11 @@ lighter hop switches earlier and spends part of the allowance. The leads in the
 SDC must be at least the derived ones, which ``make chain-window`` checks. The
 ``ring_clk`` pins of adjacent nodes take the same 25 ps.
 
-The second-pass rows come from the hand-off views of that pass; the views of
-the third pass were not written when these figures were recorded.
+The derived leads stand 0.5 to 0.7 ps under the SDC's on the final database,
+so the SDC's leads, which were chosen with about 10 ps in hand for the layout
+before the last ECO, are now close to the tree's own figures. A change that
+launches ``chain_out`` earlier fails ``make chain-window`` until the leads in
+the SDC are raised.
 
 The budgets outside the node, in the functional mode, are:
 
@@ -320,8 +328,8 @@ inverted.
      - 487
      - inverted
 
-The lengths are those of the fifth pass, from its scan stitch (the covariance
-lanes' own ``first`` registers added three flops since the third). Each chain keeps
+The lengths are those of the final netlist, from ``checks/scan_shift/run.sh``
+in the final run. Each chain keeps
 the flops of one clock gate together. Chain 7 ends on the ``chain_out``
 registers.
 Scan ports are timed with 4 ns outside the node in shift.
@@ -356,10 +364,10 @@ chip's grid connects to them from above.
 
 The static drop limit of the specification is 3% on each rail, from the chip's
 supply to every cell, with 3 mW for each SRAM. The node's share is what its own
-grid drops from the straps: 2.01% on VDD (14.1 mV) and 1.83% on VSS (12.8 mV)
-at TT, pass3, with every strap held at the supply along its length. The
-chip's grid down to the straps must therefore drop no more than 0.99% on VDD
-and 1.17% on VSS at each node.
+grid drops from the straps: 1.86% on VDD (13.0 mV) and 1.89% on VSS (13.2 mV)
+at TT with the workload's activity (final, sign-off ``ir``), with every strap
+held at the supply along its length. The chip's grid down to the straps must
+therefore drop no more than 1.14% on VDD and 1.11% on VSS at each node.
 
 .. list-table::
    :header-rows: 1
@@ -368,20 +376,20 @@ and 1.17% on VSS at each node.
      - Figure
      - Source
    * - full load at TT, standard cells
-     - 18.49 mW
-     - second pass, run record Power reports on the routed database
+     - 18.52 mW
+     - final, ``make power-ratios`` on the routed database with extracted wires
    * - idle at TT, standard cells
-     - 1.95 mW (10.5% of full load)
+     - 2.12 mW (11.5% of full load)
      - as above
    * - partial load at TT, standard cells
-     - 6.31 mW (34.1% of full load)
+     - 6.45 mW (34.9% of full load)
      - as above
    * - full load at TT, SRAMs at 3 mW each
-     - 34.6 mW
-     - pass3, ``power``
+     - 34.64 mW
+     - final, sign-off ``power``
    * - full load at SS, SRAMs at 3 mW each
-     - 32.65 mW (standard cells 16.78 mW)
-     - second pass, run record Power reports on the routed database
+     - 32.74 mW (standard cells 16.87 mW)
+     - final, ``make power-ratios``
 
 Full load is the tail's workload. Fifteen of the sixteen nodes never run the
 covariance unit and draw less. Every SRAM counts 3 mW whether or not it is

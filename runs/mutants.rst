@@ -106,3 +106,16 @@ as survivors (``signoff run --only lock,design,bench,coverage,mutants`` on
 49e81ec: 27 of 30 and 17 of 20, the same six). The monitor depends on
 hierarchical names: a renamed gate fails it loudly rather than passing. It does
 not check that lanes masked off in the partial run stay gated.
+
+Final RTL
+---------
+
+In the sixth pass's sign-off run (``make signoff`` at df2b6c7, RTL f2884ee,
+``sixth-pass.rst``) the draws caught 27 of 30 and 18 of 20 (90% each, 85% and
+70% needed). Five survive, all of them in the table above: ``delay_rs``
+stuck at 1 (``chain_unit.sv:189``), the whitening lane 3 sum gate
+(``whiten_unit.sv:465``), the ``operand_loaded`` reset
+(``whiten_unit.sv:375``), the projection lane 1 product gate
+(``proj_unit.sv:421``) and the covariance lane 1 operand gate, now at
+``cov_unit.sv:359``, one line lower after the changes after freeze. The ``fresh`` mutant is not among this draw's
+survivors. The monitor was not run by hand again on these five.

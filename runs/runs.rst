@@ -344,3 +344,43 @@ run give sign-off's own figures, with extracted wires.
      - 0
      -
      -
+   * - `Sixth pass <sixth-pass.rst>`_
+     - f2884ee
+     - ECO stage on the fifth pass's routed database: repair on extracted wires, before its route
+     - 2.9
+     - 0
+     - 0.3
+     -
+     -
+     - 77,446
+     - 11,596
+   * - `Sixth pass <sixth-pass.rst>`_
+     - f2884ee
+     - ECO stage detailed route, every wire destroyed, extracted
+     - -4.4
+     - -21.0
+     - 2.5
+     -
+     - 0
+     - 77,446
+     - 11,596
+   * - `Sixth pass <sixth-pass.rst>`_
+     - f2884ee
+     - threshold-voltage stage of 54ee1fa, finish; whole sign-off (cb6d0d4): slack open
+     - -1.5
+     - -3.1
+     - 3.2
+     -
+     - 0
+     - 73,538
+     - 11,482
+   * - `Sixth pass <sixth-pass.rst>`_
+     - f2884ee
+     - threshold-voltage stage with capture leaves, finish; ``make signoff`` (df2b6c7): SIGNOFF PASS
+     - 2.2
+     - 0
+     - 3.2
+     -
+     - 0
+     - 73,538
+     - 11,482
