@@ -259,10 +259,26 @@ VIEWS_DIR = $(BUILD_DIR)/views
 STA      ?= sta
 export TYPICAL_LIBS
 .PHONY: views signoff check-views check-views-bad check-hop check-hop-bad
+# Each corner's nominal model and derated arcs are made into that corner's early and late Liberty
+VIEWS_MODEL_DIR = $(BUILD_DIR)/views_model
+# The three corner sessions run side by side, each with a third of the threads
+VIEWS_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 views: $(BUILD_DIR)/6_final.gds
-	$(call run,env -u FLOW_SCAN_FREE VIEWS_CORNER=ss $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_ss.log)
-	$(call run,env -u FLOW_SCAN_FREE VIEWS_CORNER=tt $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_tt.log)
-	$(call run,env -u FLOW_SCAN_FREE VIEWS_CORNER=ff $(OPENROAD_RUN) flow/views.tcl,$(LOG_DIR)/7_views_ff.log)
+	@rm -f $(VIEWS_DIR)/irc_node_*.lib $(LOG_DIR)/7_views_*.status
+	@for corner in ss tt ff; do \
+	  { env -u FLOW_SCAN_FREE VIEWS_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
+	      flow/views.tcl > $(LOG_DIR)/7_views_$$corner.log 2>&1; \
+	    echo $$? > $(LOG_DIR)/7_views_$$corner.status; } & \
+	done; wait
+	@for corner in ss tt ff; do \
+	  [ "$$(cat $(LOG_DIR)/7_views_$$corner.status 2>/dev/null)" = 0 ] || { tail -20 $(LOG_DIR)/7_views_$$corner.log; exit 1; }; \
+	done
+	@for corner in ss tt ff; do \
+	  $(PYTHON) flow/view_liberty.py $(VIEWS_MODEL_DIR)/irc_node_$${corner}_nominal.lib \
+	    $(VIEWS_MODEL_DIR)/irc_node_$${corner}_derated.txt $(FUNC_SDC) $$corner \
+	    $(VIEWS_DIR)/irc_node_$${corner}_early.lib $(VIEWS_DIR)/irc_node_$${corner}_late.lib \
+	    --margins $(VIEWS_MODEL_DIR)/irc_node_$${corner}_margins.txt || exit 1; \
+	done
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/irc_node.gds
 	cp $(FUNC_SDC) $(CHAIN_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
@@ -273,13 +289,19 @@ VIEWS_CHECK = $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DI
 check-views:
 	$(VIEWS_CHECK)
 
-# An abstract with a south pin and a west pin swapped must fail on the pin sides
+# An abstract with a south pin and a west pin swapped must fail on the pin sides, and the nominal models, which
+# lack the derates, must fail on their arcs at every corner
 check-views-bad:
-	@mkdir -p $(BUILD_DIR)/views_check
+	@mkdir -p $(BUILD_DIR)/views_check $(BUILD_DIR)/views_check_nominal
 	sed -f tests/cases/views_bad_lef.sed $(VIEWS_DIR)/irc_node.lef > $(BUILD_DIR)/views_check/irc_node_bad.lef
 	! $(VIEWS_CHECK) --layout-only --lef $(BUILD_DIR)/views_check/irc_node_bad.lef > $(BUILD_DIR)/views_check/bad.log
 	@cat $(BUILD_DIR)/views_check/bad.log
 	grep -q '^VIEWS_CHECK FAIL pin_sides' $(BUILD_DIR)/views_check/bad.log
+	! $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DIR)/6_final.odb --def $(BUILD_DIR)/6_final.def \
+	  --work $(BUILD_DIR)/views_check_nominal --openroad $(OPENROAD) --yosys $(YOSYS) --threads $(THREADS) \
+	  --liberty '$(VIEWS_MODEL_DIR)/irc_node_{corner}_nominal.lib' > $(BUILD_DIR)/views_check_nominal/bad.log
+	@grep '^VIEWS_CHECK FAIL' $(BUILD_DIR)/views_check_nominal/bad.log
+	for corner in ss tt ff; do grep -q "^VIEWS_CHECK FAIL liberty_$$corner chain_in hold" $(BUILD_DIR)/views_check_nominal/bad.log || exit 1; done
 
 # Two nodes joined by their chain, broadcast and ring ports, timed on the models: setup at SS, hold at every corner
 HOP_SKEW   ?= 25
@@ -290,7 +312,7 @@ check-hop:
 	for corner in ss tt ff; do \
 	  HOP_CORNER=$$corner HOP_SKEW=$(HOP_SKEW) VIEWS_DIR=$(VIEWS_DIR) \
 	    $(STA) -no_init -no_splash -exit -threads $(THREADS) checks/chain_hop.tcl > $(HOP_FOLDER)/hop_$$corner.log 2>&1 || status=1; \
-	  grep -h '^CHAIN_HOP \(PASS\|FAIL\)' $(HOP_FOLDER)/hop_$$corner.log || { tail -5 $(HOP_FOLDER)/hop_$$corner.log; status=1; }; \
+	  grep -h '^CHAIN_HOP \(PASS\|FAIL\|REPORT\)' $(HOP_FOLDER)/hop_$$corner.log || { tail -5 $(HOP_FOLDER)/hop_$$corner.log; status=1; }; \
 	done; \
 	exit $$status
 
@@ -298,6 +320,41 @@ check-hop:
 check-hop-bad:
 	! $(MAKE) --no-print-directory check-hop HOP_SKEW=150 HOP_FOLDER=$(BUILD_DIR)/chain_hop_bad
 	grep -q '^CHAIN_HOP FAIL .*: worst slack' $(BUILD_DIR)/chain_hop_bad/hop_*.log
+
+# Two nodes of the final netlist joined by their chain, broadcast and ring ports, each with its own extracted
+# wires, timed with the block's derates, uncertainty and reconvergence credit: the reference for the hop
+FLAT_HOP_FOLDER ?= $(BUILD_DIR)/flat_hop
+.PHONY: check-hop-flat check-hop-flat-bad
+# The three corners run side by side, one thread each
+check-hop-flat:
+	@mkdir -p $(FLAT_HOP_FOLDER)
+	@rm -f $(FLAT_HOP_FOLDER)/flat_*.log $(FLAT_HOP_FOLDER)/flat_*.status
+	@for corner in ss tt ff; do \
+	  { HOP_CORNER=$$corner HOP_SKEW=$(HOP_SKEW) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(STA) -no_init -no_splash -exit -threads 1 checks/flat_hop.tcl > $(FLAT_HOP_FOLDER)/flat_$$corner.log 2>&1; \
+	    echo $$? > $(FLAT_HOP_FOLDER)/flat_$$corner.status; } & \
+	done; wait
+	@status=0; \
+	for corner in ss tt ff; do \
+	  [ "$$(cat $(FLAT_HOP_FOLDER)/flat_$$corner.status 2>/dev/null)" = 0 ] || status=1; \
+	  grep -h '^FLAT_HOP \(PASS\|FAIL\|REPORT\)' $(FLAT_HOP_FOLDER)/flat_$$corner.log || { tail -5 $(FLAT_HOP_FOLDER)/flat_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# 150 ps between the clock pins is beyond the allowance, so the flat hop must miss
+check-hop-flat-bad:
+	! $(MAKE) --no-print-directory check-hop-flat HOP_SKEW=150 FLAT_HOP_FOLDER=$(BUILD_DIR)/flat_hop_bad
+	grep -q '^FLAT_HOP FAIL .*: worst slack' $(BUILD_DIR)/flat_hop_bad/flat_*.log
+
+# The views must read every hop at least as harsh as the flat netlists do, and the nominal models must not
+.PHONY: check-hop-agreement check-hop-agreement-bad
+check-hop-agreement:
+	$(PYTHON) checks/hop_agreement.py $(FLAT_HOP_FOLDER) $(HOP_FOLDER)
+
+check-hop-agreement-bad:
+	-$(MAKE) --no-print-directory check-hop HOP_LIBERTY='$(VIEWS_MODEL_DIR)/irc_node_CORNER_nominal.lib' \
+	  HOP_FOLDER=$(BUILD_DIR)/chain_hop_nominal
+	! $(PYTHON) checks/hop_agreement.py $(FLAT_HOP_FOLDER) $(BUILD_DIR)/chain_hop_nominal
 
 # SIGN-OFF
 # The whole run from this checkout: every stage, the sign-off command and the project's own checks
@@ -314,6 +371,8 @@ SIGNOFF_CHECKS = \
   "$(MAKE) --no-print-directory chain-window" \
   "$(MAKE) --no-print-directory check-views" \
   "$(MAKE) --no-print-directory check-hop" \
+  "$(MAKE) --no-print-directory check-hop-flat" \
+  "$(MAKE) --no-print-directory check-hop-agreement" \
   "$(MAKE) --no-print-directory power-ratios POWER_EXCERPTS=runs/power POWER_DESIGN='final database of make signoff at commit $(SIGNOFF_COMMIT)'" \
   "$(MAKE) --no-print-directory picture"
 SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)

@@ -1,10 +1,14 @@
 // Two neighbouring nodes of a chain, node_a driving node_b, timed on their Liberty models.
 module chain_hop_top (
   clk,
-  ring_clk
+  ring_clk,
+  scan_en,
+  scan_mode
 );
   input clk;
   input ring_clk;
+  input scan_en;
+  input scan_mode;
 
   wire [47:0] chain_data;
   wire        chain_valid;
@@ -16,6 +20,8 @@ module chain_hop_top (
   irc_node node_a (
     .clk             (clk),
     .ring_clk        (ring_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .chain_out_data  (chain_data),
     .chain_out_valid (chain_valid),
     .bcast_out_data  (bcast_data),
@@ -27,6 +33,8 @@ module chain_hop_top (
   irc_node node_b (
     .clk             (clk),
     .ring_clk        (ring_clk),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .chain_in_data   (chain_data),
     .chain_in_valid  (chain_valid),
     .bcast_in_data   (bcast_data),

@@ -7,9 +7,9 @@ import subprocess
 import sys
 import tomllib
 
-# A model value and the routed database's figure for the same arc may differ by this much. Setup and hold agree
-# exactly, while the models' clock-to-output reads up to about a picosecond and a half low.
-TOLERANCE_PS = 3.0
+# A model arc may be kinder than the block's derated timing of the same arc by this much, which covers rounding
+# and nothing else
+TOLERANCE_PS = 0.1
 
 parser = argparse.ArgumentParser(prog="python3 checks/views_check.py")
 parser.add_argument("views", help="folder written by make views")
@@ -19,6 +19,7 @@ parser.add_argument("--lef", help="abstract to judge instead of the one in the v
 parser.add_argument("--work", required=True, help="folder for the timing session's log")
 parser.add_argument("--corners", default="ss tt ff")
 parser.add_argument("--layout-only", action="store_true", help="judge the files, ports, pins and outline only")
+parser.add_argument("--liberty", help="models to judge instead of the views, as a pattern with {corner} and {side}")
 parser.add_argument("--openroad", default="openroad")
 parser.add_argument("--yosys", default="yosys")
 parser.add_argument("--threads", default="4")
@@ -134,7 +135,8 @@ except (CheckError, OSError, KeyError) as error:
 def judge_files():
     names = ["irc_node.gds", "irc_node.lef", "irc_node.v", "irc_node_model.sdc"]
     names += [os.path.basename(sdc) for files in modes.values() for sdc in files]
-    names += [f"irc_node_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
+    names += [f"irc_node_{corner}_{side}.lib" for corner in corners for side in ("early", "late")]
+    names += [f"irc_node_{corner}.spef" for corner in corners]
     missing = [name for name in names
                if not os.path.isfile(os.path.join(arguments.views, name))
                or os.path.getsize(os.path.join(arguments.views, name)) == 0]
@@ -426,14 +428,16 @@ def read_liberty(path):
         arcs = []
         for timing in groups(pin[3], "timing"):
             tables = {}
-            for table in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+            for table in ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint",
+                          "fall_constraint"):
                 found = groups(timing[3], table)
                 if found:
                     index = numbers(found[0][3], "index_1") if found[0][2] != ["scalar"] else None
                     tables[table] = (index, numbers(found[0][3], "values"))
             arcs.append({"related": attribute(timing[3], "related_pin"), "type": attribute(timing[3], "timing_type"),
                          "tables": tables})
-        pins[pin[2][0]] = {"direction": attribute(pin[3], "direction"), "arcs": arcs}
+        pins[pin[2][0]] = {"direction": attribute(pin[3], "direction"), "arcs": arcs,
+                           "max_transition": attribute(pin[3], "max_transition")}
     return pins
 
 
@@ -461,80 +465,204 @@ def model_arc(pins, name, related, timing_type, table):
 
 
 # TIMING OF THE ROUTED DATABASE
-reference = {}
-load = None
 if arguments.layout_only:
     print("VIEWS_CHECK NOT RUN liberty: --layout-only was given, so no model was compared")
     print(f"VIEWS_CHECK {'PASS' if all(results) else 'FAIL'} layout items, {results.count(False)} of {len(results)} failed")
     sys.exit(0 if all(results) else 1)
 
-os.makedirs(arguments.work, exist_ok=True)
-log_path = os.path.join(arguments.work, "views_timing.log")
-model_constraints = [os.path.join(arguments.views, "irc_node_model.sdc")]
-model_constraints += [os.path.join(arguments.views, os.path.basename(sdc)) for sdc in modes["func"][1:]]
-environment = dict(os.environ, VIEWS_DIR=arguments.views, VIEWS_DB=arguments.database, VIEWS_CORNERS=" ".join(corners),
-                   VIEWS_SDC=" ".join(model_constraints))
-with open(log_path, "w") as log:
-    session = subprocess.run([arguments.openroad, "-no_init", "-no_splash", "-exit", "-threads", arguments.threads,
-                              "checks/views_timing.tcl"], stdout=log, stderr=subprocess.STDOUT, env=environment)
-for line in open(log_path):
-    fields = line.split()
-    if fields[:1] != ["VIEWS_TIMING"]:
-        continue
-    if fields[1] == "load":
-        load = float(fields[2])
-    else:
-        corner, kind, port, transition, value = fields[1:6]
-        reference[(corner, kind, port, transition)] = float(value)
-timing_failure = None
-if session.returncode != 0:
-    timing_failure = f"the timing session failed with status {session.returncode}, see {log_path}"
-elif load is None or not reference:
-    timing_failure = f"the timing session printed no figures, see {log_path}"
 
-chain_in = sorted(bit for bit in rtl_bits if base_name(bit).startswith("chain_in_"))
-chain_out = sorted(bit for bit in rtl_bits if base_name(bit).startswith("chain_out_"))
-checks = (
-    ("clock_to_output", chain_out, "rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}),
-    ("setup", chain_in, "setup_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
-    ("hold", chain_in, "hold_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
-)
+def liberty_path(corner, side):
+    pattern = arguments.liberty or os.path.join(arguments.views, "irc_node_{corner}_{side}.lib")
+    return pattern.format(corner=corner, side=side)
 
+
+models = {}
 for corner in corners:
-    models = {}
+    for side in ("early", "late"):
+        try:
+            models[(corner, side)] = read_liberty(liberty_path(corner, side))
+        except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+            models[(corner, side)] = error
 
+
+def model_loads(corner):
+    pins = models[(corner, "late")]
+    if isinstance(pins, Exception):
+        return None
+    for pin in pins.values():
+        for arc in pin["arcs"]:
+            if arc["type"] == "rising_edge" and "cell_rise" in arc["tables"]:
+                return arc["tables"]["cell_rise"][0]
+    return None
+
+
+# The slowest edge of the node's own chain_out outputs into the 10 fF of the port budgets, the input edge at
+# which the views state their setup arcs
+BUDGET_LOAD_FF = 10.0
+
+
+def setup_slew(corner):
+    pins = models[(corner, "late")]
+    slews = [lookup(arc["tables"][table], BUDGET_LOAD_FF) for name, pin in pins.items()
+             if base_name(name).startswith("chain_out_") for arc in pin["arcs"] if arc["type"] == "rising_edge"
+             for table in ("rise_transition", "fall_transition") if table in arc["tables"]]
+    return max(slews) if slews else None
+
+
+# One session a corner, all at once, on the routed database with the views' wires and the model's constraints
+os.makedirs(arguments.work, exist_ok=True)
+constraints = [os.path.join(arguments.views, "irc_node_model.sdc")]
+constraints += [os.path.join(arguments.views, os.path.basename(sdc)) for sdc in modes["func"][1:]]
+sessions = {}
+slews = {}
+for corner in corners:
+    loads = model_loads(corner)
+    if not loads:
+        continue
+    slews[corner] = setup_slew(corner)
+    if not slews[corner]:
+        continue
+    environment = dict(os.environ, VIEWS_DIR=arguments.views, VIEWS_DB=arguments.database, VIEWS_CORNER=corner,
+                       VIEWS_SDC=" ".join(constraints), VIEWS_LOADS=" ".join(f"{load:g}" for load in loads),
+                       VIEWS_SETUP_SLEW=f"{slews[corner]:.3f}",
+                       VIEWS_ARCS=os.path.join(arguments.work, f"block_{corner}.txt"))
+    log = open(os.path.join(arguments.work, f"views_timing_{corner}.log"), "w")
+    sessions[corner] = (subprocess.Popen([arguments.openroad, "-no_init", "-no_splash", "-exit", "-threads",
+                                          arguments.threads, "checks/views_timing.tcl"], stdout=log,
+                                         stderr=subprocess.STDOUT, env=environment), log)
+for session, log in sessions.values():
+    session.wait()
+    log.close()
+
+
+def read_block_arcs(corner):
+    if corner not in sessions:
+        raise CheckError(f"the late model of {corner} gave no load index or chain_out edge, so no timing session ran")
+    session = sessions[corner][0]
+    log_path = os.path.join(arguments.work, f"views_timing_{corner}.log")
+    if session.returncode != 0:
+        raise CheckError(f"the timing session failed with status {session.returncode}, see {log_path}")
+    arcs = {}
+    for line in open(os.path.join(arguments.work, f"block_{corner}.txt")):
+        fields = line.split()
+        if fields[:1] == ["bound"] and len(fields) == 2:
+            arcs[("bound", fields[1])] = None
+        elif fields[:1] == ["check"] and len(fields) == 6:
+            arcs[("check",) + tuple(fields[1:5])] = float(fields[5])
+        elif fields[:1] == ["output"] and len(fields) == 7:
+            arcs[("output",) + tuple(fields[1:5]) + (float(fields[5]),)] = float(fields[6])
+        else:
+            raise CheckError(f"unparsed line in block_{corner}.txt: {line.strip()}")
+    if not arcs:
+        raise CheckError(f"no arcs in block_{corner}.txt")
+    return arcs
+
+
+def port_group(pin):
+    name = base_name(pin)
+    for prefix in ("chain_in", "chain_out", "bcast_in", "bcast_out", "ring_in", "ring_out", "ant", "rec", "cov",
+                   "scan"):
+        if name.startswith(prefix):
+            return prefix
+    return name
+
+
+# MODEL ARCS AGAINST THE BLOCK'S DERATED ARCS
+# A hold or setup arc is kinder when it is smaller, an early clock-to-output arc when it is later and a late one
+# when it is earlier. Both libraries of a corner must hold the same setup and hold arcs.
+check_tables = {"hold_rising": ("hold", {"rise": "rise_constraint", "fall": "fall_constraint"}),
+                "setup_rising": ("setup", {"rise": "rise_constraint", "fall": "fall_constraint"})}
+for corner in corners:
     def judge_liberty_ports():
-        models["pins"] = read_liberty(os.path.join(arguments.views, f"irc_node_{corner}.lib"))
-        found = {name: pin["direction"] for name, pin in models["pins"].items() if name not in ("VDD", "VSS")}
-        return compare_bits(rtl_bits, found, "Liberty")
+        for side in ("early", "late"):
+            if isinstance(models[(corner, side)], Exception):
+                raise CheckError(f"{liberty_path(corner, side)}: {models[(corner, side)]}")
+        problems = []
+        for side in ("early", "late"):
+            found = {name: pin["direction"] for name, pin in models[(corner, side)].items()
+                     if name not in ("VDD", "VSS")}
+            passed, text = compare_bits(rtl_bits, found, f"{side} Liberty")
+            if not passed:
+                problems.append(text)
+        return (False, "; ".join(problems)) if problems else (True, "early and late models hold the RTL's ports")
 
     item(f"liberty_{corner} ports", judge_liberty_ports)
 
-    for kind, bits, timing_type, tables in checks:
-        def judge_arcs():
-            if timing_failure:
-                raise CheckError(timing_failure)
-            if "pins" not in models:
-                raise CheckError("the model could not be read")
-            worst = (-1.0, "")
-            extreme = None
-            for bit in bits:
-                for transition, table in tables.items():
-                    key = (corner, kind, bit, transition)
-                    if key not in reference:
-                        raise CheckError(f"no figure from the routed database for {bit} {transition}")
-                    value = lookup(model_arc(models["pins"], bit, "clk", timing_type, table), load)
-                    difference = abs(value - reference[key])
-                    if difference > worst[0]:
-                        worst = (difference, f"{bit} {transition}")
-                    extreme = value if extreme is None else max(extreme, value)
-            text = (f"{len(bits)} pins, largest model value {extreme:.1f} ps, worst difference {worst[0]:.2f} ps "
-                    f"at {worst[1]} (tolerance {TOLERANCE_PS:.0f} ps)")
-            if kind == "clock_to_output":
-                text += f", at {load:g} fF"
-            return worst[0] <= TOLERANCE_PS, text
+    def judge_input_edge():
+        if corner not in slews or not slews[corner]:
+            raise CheckError("no chain_out edge at the budget load in the late model")
+        wrong = [f"{name} in the {side} model" for side in ("early", "late")
+                 for name, pin in models[(corner, side)].items()
+                 if pin["direction"] == "input" and name not in ("clk", "ring_clk")
+                 and (pin["max_transition"] is None or abs(float(pin["max_transition"]) - slews[corner]) > 0.01)]
+        if wrong:
+            return False, f"{len(wrong)} inputs without the setup arcs' edge as max_transition, the first {wrong[0]}"
+        return True, f"every data input limits its edge to {slews[corner]:.1f} ps, the setup arcs' input edge"
 
-        item(f"liberty_{corner} chain {kind}", judge_arcs)
+    item(f"liberty_{corner} input edge", judge_input_edge)
+
+    comparisons = {}
+    bounded = set()
+    try:
+        block = read_block_arcs(corner)
+        for side in ("early", "late"):
+            pins = models[(corner, side)]
+            if isinstance(pins, Exception):
+                raise CheckError(f"{liberty_path(corner, side)} could not be read: {pins}")
+            for name, pin in pins.items():
+                for arc in pin["arcs"]:
+                    if arc["type"] in check_tables:
+                        kind, tables = check_tables[arc["type"]]
+                        for transition, table in tables.items():
+                            key = ("check", name, arc["related"], kind, transition)
+                            if key not in block and kind == "setup" and ("bound", name) in block:
+                                bounded.add(name)
+                                continue
+                            if key not in block:
+                                raise CheckError(f"{side} model arc {' '.join(key[1:])} has no arc in the block")
+                            value = arc["tables"][table][1][0]
+                            comparisons.setdefault((port_group(name), kind), []).append(
+                                (block[key] - value, f"{name} {transition} in the {side} model"))
+                    elif arc["type"] == "rising_edge":
+                        for transition, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
+                            index, values = arc["tables"][table]
+                            for load, value in zip(index, values):
+                                key = ("output", name, arc["related"], transition, side, load)
+                                if key not in block:
+                                    raise CheckError(f"{side} model arc {name} {transition} at {load:g} fF has no "
+                                                     f"arc in the block")
+                                kinder = value - block[key] if side == "early" else block[key] - value
+                                comparisons.setdefault((port_group(name), f"clock_to_output_{side}"), []).append(
+                                    (kinder, f"{name} {transition} at {load:g} fF"))
+        timed = {key for key in block if key[0] == "check"}
+        modelled = {("check", name, arc["related"], check_tables[arc["type"]][0], transition)
+                    for name, pin in models[(corner, "late")].items() for arc in pin["arcs"]
+                    if arc["type"] in check_tables for transition in ("rise", "fall")}
+        if timed - modelled:
+            raise CheckError(f"{len(timed - modelled)} block arcs have no arc in the model, the first "
+                             f"{' '.join(sorted(timed - modelled)[0][1:])}")
+        failure = None
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        failure = f"{type(error).__name__}: {error}"
+
+    def judge_timing():
+        if failure:
+            raise CheckError(failure)
+        return True, f"{sum(len(found) for found in comparisons.values())} arcs in {len(comparisons)} groups compared"
+
+    item(f"liberty_{corner} arcs", judge_timing)
+    if bounded:
+        print(f"VIEWS_CHECK NOT COMPARED liberty_{corner}: the setup arcs of {' '.join(sorted(bounded))}, which are the "
+              f"max-delay bounds of the reset synchronizers and have no capture clock in the block")
+    for (group, kind), found in sorted(comparisons.items()):
+        def judge_group():
+            kinder, where = max(found)
+            harsher = -min(found)[0]
+            text = (f"{len(found)} arcs, kinder than the block by at most {max(kinder, 0):.2f} ps at {where}, "
+                    f"harsher by at most {max(harsher, 0):.2f} ps (tolerance {TOLERANCE_PS:g} ps kinder)")
+            return kinder <= TOLERANCE_PS, text
+
+        item(f"liberty_{corner} {group} {kind}", judge_group)
 
 failed = results.count(False)
 print(f"VIEWS_CHECK {'PASS' if not failed else 'FAIL'} {failed} of {len(results)} items failed")

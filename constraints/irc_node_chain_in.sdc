@@ -5,9 +5,8 @@ source /opt/signoff/sdc.tcl
 # clock edge. The lead is our mean insertion less the earliest chain_out change at the pin, plus the skew allowed
 # between the two nodes' clk pins (25 ps), taken from this block's own tree at each corner with the smallest hop
 # load of 10 fF. checks/chain_in_window.tcl derives it on the routed database and fails when a figure here is
-# smaller. The figures are those of the previous layout's routed tree (106, 105 and 107 ps) less the later
-# chain_out launch that the route and ECO stages now give (about 55 ps at SS, 40 at TT and 30 at FF), with
-# about 10 ps in hand.
+# smaller. The figures are the leads that it derives on the final layout (61.4, 73.3 and 83.5 ps at SS, TT and
+# FF), rounded up to the next picosecond, so they hold less than a picosecond in hand.
 set ::chain_in_leads {slow 62 typical 74 fast 84}
 
 # A session with one corner takes that corner's lead. The flow's sessions load several corners under one set of
