@@ -284,7 +284,7 @@ views: $(BUILD_DIR)/6_final.gds
 	@ls $(VIEWS_DIR)
 
 # The views read back against the RTL ports, the floorplan settings and the routed database's timing at each corner
-VIEWS_CHECK = $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DIR)/6_final.odb \
+VIEWS_CHECK = env -u FLOW_SCAN_FREE $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DIR)/6_final.odb \
   --def $(BUILD_DIR)/6_final.def --work $(BUILD_DIR)/views_check --openroad $(OPENROAD) --yosys $(YOSYS) --threads $(THREADS)
 check-views:
 	$(VIEWS_CHECK)
@@ -297,7 +297,7 @@ check-views-bad:
 	! $(VIEWS_CHECK) --layout-only --lef $(BUILD_DIR)/views_check/irc_node_bad.lef > $(BUILD_DIR)/views_check/bad.log
 	@cat $(BUILD_DIR)/views_check/bad.log
 	grep -q '^VIEWS_CHECK FAIL pin_sides' $(BUILD_DIR)/views_check/bad.log
-	! $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DIR)/6_final.odb --def $(BUILD_DIR)/6_final.def \
+	! env -u FLOW_SCAN_FREE $(PYTHON) checks/views_check.py $(VIEWS_DIR) --database $(BUILD_DIR)/6_final.odb --def $(BUILD_DIR)/6_final.def \
 	  --work $(BUILD_DIR)/views_check_nominal --openroad $(OPENROAD) --yosys $(YOSYS) --threads $(THREADS) \
 	  --liberty '$(VIEWS_MODEL_DIR)/irc_node_{corner}_nominal.lib' > $(BUILD_DIR)/views_check_nominal/bad.log
 	@grep '^VIEWS_CHECK FAIL' $(BUILD_DIR)/views_check_nominal/bad.log

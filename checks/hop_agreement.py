@@ -4,8 +4,10 @@ import os
 import re
 import sys
 
-# The views may read a hop up to this much harsher than the flat netlists do, and never kinder
-AGREEMENT_PS = 6.0
+# The views may read a hop up to this much harsher than the flat netlists do, and never kinder. Their setup and
+# hold arcs are single values, taken at the input edge that makes each harsh for any hop within the budgets,
+# while the flat netlists see the edge of the hop in hand: at SS that edge alone moves a hop by up to 16 ps.
+AGREEMENT_PS = 20.0
 ROUNDING_PS = 0.05
 
 parser = argparse.ArgumentParser(prog="python3 checks/hop_agreement.py")

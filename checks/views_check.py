@@ -7,9 +7,10 @@ import subprocess
 import sys
 import tomllib
 
-# A model arc may be kinder than the block's derated timing of the same arc by this much, which covers rounding
-# and nothing else
-TOLERANCE_PS = 0.1
+# A model arc may be kinder than the block's derated timing of the same arc by this much. The views' session
+# times the arcs on the wires it has just extracted and this check on the SPEF it wrote, under the same
+# conditions, and the two differed by up to 0.24 ps.
+TOLERANCE_PS = 0.5
 
 parser = argparse.ArgumentParser(prog="python3 checks/views_check.py")
 parser.add_argument("views", help="folder written by make views")

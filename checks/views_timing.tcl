@@ -9,14 +9,15 @@ foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
 }
 
 # ROUTED DESIGN WITH THE MODEL'S CONSTRAINTS AND THE EXTRACTED WIRES OF THE VIEWS
+# In the order of the views' own session, which reads the wires last
 read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $views_dir/irc_node_$corner.spef
 foreach sdc $::env(VIEWS_SDC) {
   read_sdc $sdc
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+read_spef $views_dir/irc_node_$corner.spef
 
 # BLOCK'S DERATED ARCS
 # Under the conditions that the views state: no uncertainty, an ideal clock edge, hold at the sharpest input
@@ -25,10 +26,10 @@ set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 source flow/port_arcs.tcl
 set arcs_file [open $::env(VIEWS_ARCS) w]
+set arc_count [write_output_arcs $arcs_file $::env(VIEWS_LOADS)]
 set_input_transition 0 [data_inputs]
-set arc_count [write_check_arcs $arcs_file min]
+incr arc_count [write_check_arcs $arcs_file min]
 set_input_transition $::env(VIEWS_SETUP_SLEW) [data_inputs]
 incr arc_count [write_check_arcs $arcs_file max]
-incr arc_count [write_output_arcs $arcs_file $::env(VIEWS_LOADS)]
 close $arcs_file
 puts "VIEWS_TIMING $corner $arc_count arcs"

@@ -27,8 +27,6 @@ proc start_pin {path} {
   return [lindex [$path pins] end]
 }
 
-set ::port_clock_pins {}
-
 proc data_inputs {} {
   set inputs {}
   foreach port [get_ports * -filter "direction == input"] {
@@ -57,7 +55,6 @@ proc write_check_arcs {arcs_file side} {
         set clock [get_name [$path_end target_clk]]
         set data_pin [start_pin [$path_end path]]
         set clock_pin [start_pin [$path_end target_clk_path]]
-        dict set ::port_clock_pins $clock $clock_pin
         set data_arrival [pin_arrival $data_pin $transition $side $clock]
         set slack [sta::time_sta_ui [$path_end slack]]
         # Hold captures on the late clock, setup on the early one a period later: no port path has a multicycle
@@ -76,7 +73,8 @@ proc write_check_arcs {arcs_file side} {
   return $arc_count
 }
 
-# The clock pins are those that the check arcs found
+# Outputs are timed ahead of any change of the input edges: after those, set_load on the outputs no longer took
+# effect below the constraints' 10 fF in a session that read its wires from a file
 proc write_output_arcs {arcs_file loads} {
   set arc_count 0
   foreach load $loads {
@@ -89,10 +87,7 @@ proc write_output_arcs {arcs_file loads} {
             continue
           }
           set clock [get_name [$path_end target_clk]]
-          if {![dict exists $::port_clock_pins $clock]} {
-            error "no input is captured by $clock, so its clock pin is not known"
-          }
-          set clock_pin [dict get $::port_clock_pins $clock]
+          set clock_pin [sta::get_port_pin_error clock $clock]
           set value [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - [pin_arrival $clock_pin rise $side $clock]}]
           puts $arcs_file [format "output %s %s %s %s %s %.5f" [get_full_name [$path_end pin]] \
             [get_full_name $clock_pin] $transition [dict get {min early max late} $side] $load $value]

@@ -102,11 +102,11 @@ if {![llength $loads] || $setup_slew <= 0} {
 source flow/port_arcs.tcl
 set arcs_file [open $model_dir/irc_node_${corner}_derated.txt w]
 puts $arcs_file [format "slew %.3f" $setup_slew]
+set arc_count [write_output_arcs $arcs_file $loads]
 set_input_transition 0 [data_inputs]
-set arc_count [write_check_arcs $arcs_file min]
+incr arc_count [write_check_arcs $arcs_file min]
 set_input_transition $setup_slew [data_inputs]
 incr arc_count [write_check_arcs $arcs_file max]
-incr arc_count [write_output_arcs $arcs_file $loads]
 close $arcs_file
 puts [format "VIEWS %s: %s and %d derated arcs, setup arcs at a %.1f ps edge" $corner [file tail $nominal_lib] \
   $arc_count $setup_slew]
