@@ -259,12 +259,13 @@ VIEWS_DIR = $(BUILD_DIR)/views
 STA      ?= sta
 export TYPICAL_LIBS
 .PHONY: views signoff check-views check-views-bad check-hop check-hop-bad
-# Each corner's nominal model and derated arcs are made into that corner's early and late Liberty
+# Each corner's nominal model and the block's derated arcs, timed in a session of their own, are made into that
+# corner's early and late Liberty
 VIEWS_MODEL_DIR = $(BUILD_DIR)/views_model
 # The three corner sessions run side by side, each with a third of the threads
 VIEWS_THREADS = $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 views: $(BUILD_DIR)/6_final.gds
-	@rm -f $(VIEWS_DIR)/irc_node_*.lib $(LOG_DIR)/7_views_*.status
+	@rm -f $(VIEWS_DIR)/irc_node_*.lib $(LOG_DIR)/7_views_*.status $(LOG_DIR)/7_arcs_*.status
 	@for corner in ss tt ff; do \
 	  { env -u FLOW_SCAN_FREE VIEWS_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) \
 	      flow/views.tcl > $(LOG_DIR)/7_views_$$corner.log 2>&1; \
@@ -272,6 +273,19 @@ views: $(BUILD_DIR)/6_final.gds
 	done; wait
 	@for corner in ss tt ff; do \
 	  [ "$$(cat $(LOG_DIR)/7_views_$$corner.status 2>/dev/null)" = 0 ] || { tail -20 $(LOG_DIR)/7_views_$$corner.log; exit 1; }; \
+	done
+	@for corner in ss tt ff; do \
+	  nominal=$(VIEWS_MODEL_DIR)/irc_node_$${corner}_nominal.lib; \
+	  loads=$$($(PYTHON) flow/view_conditions.py $$nominal loads) && slew=$$($(PYTHON) flow/view_conditions.py $$nominal slew) \
+	    || { echo "$$loads $$slew"; exit 1; }; \
+	  { env -u FLOW_SCAN_FREE VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(BUILD_DIR)/6_final.odb \
+	      VIEWS_SDC="$(VIEWS_DIR)/irc_node_model.sdc $(CHAIN_SDC)" VIEWS_LOADS="$$loads" VIEWS_SETUP_SLEW=$$slew \
+	      VIEWS_ARCS=$(VIEWS_MODEL_DIR)/irc_node_$${corner}_derated.txt \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS) flow/view_arcs.tcl > $(LOG_DIR)/7_arcs_$$corner.log 2>&1; \
+	    echo $$? > $(LOG_DIR)/7_arcs_$$corner.status; } & \
+	done; wait
+	@for corner in ss tt ff; do \
+	  [ "$$(cat $(LOG_DIR)/7_arcs_$$corner.status 2>/dev/null)" = 0 ] || { tail -20 $(LOG_DIR)/7_arcs_$$corner.log; exit 1; }; \
 	done
 	@for corner in ss tt ff; do \
 	  $(PYTHON) flow/view_liberty.py $(VIEWS_MODEL_DIR)/irc_node_$${corner}_nominal.lib \

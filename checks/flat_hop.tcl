@@ -15,9 +15,31 @@ foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
 read_verilog $views_dir/irc_node.v
 read_verilog checks/flat_hop_top.v
 link_design flat_hop_top
+set spef_file $views_dir/irc_node_$corner.spef
 foreach node {node_a node_b} {
-  read_spef -path $node $views_dir/irc_node_$corner.spef
+  read_spef -path $node $spef_file
 }
+
+# On a net that joins the two nodes OpenSTA takes the wires of neither SPEF, so the extracted capacitance of the
+# ports' own nets is added to the hop as a load
+set spef [open $spef_file]
+set spef_text [read $spef]
+close $spef
+set net_caps {}
+foreach {match index total} [regexp -all -inline -line {^\*D_NET \*(\d+) (\S+)$} $spef_text] {
+  dict set net_caps $index $total
+}
+set port_caps {}
+set port_pattern {^\*(\d+) ((?:chain|bcast|ring)_(?:in|out)_(?:data\[\d+\]|valid))$}
+foreach {match index name} [regexp -all -inline -line $port_pattern $spef_text] {
+  if {![dict exists $net_caps $index]} {
+    puts "FLAT_HOP FAIL $corner: no D_NET for $name in $spef_file"
+    exit 1
+  }
+  # The SPEF counts in pF
+  dict set port_caps $name [expr {[dict get $net_caps $index] * 1000.0}]
+}
+unset spef_text
 
 # CLOCKS
 # Each node's clock pin has a port of its own with an ideal edge, as the views take it. The late node's port
@@ -50,6 +72,7 @@ set hop_load 10.0
 set hop_arcs {}
 set hop_nets {}
 set pin_loads {}
+set port_loads {}
 foreach hop [dict keys $hop_budgets] {
   set nets [get_nets "${hop}_data* ${hop}_valid"]
   dict set hop_nets $hop $nets
@@ -74,7 +97,18 @@ foreach hop [dict keys $hop_budgets] {
       set capacitance [expr {$capacitance + [get_property [$load liberty_port] capacitance]}]
       dict lappend hop_arcs $hop [list $drivers $load]
     }
-    dict set pin_loads [get_full_name $net] $capacitance
+    set port_wires {}
+    foreach port [get_pins -of_objects $net] {
+      set port_name [lindex [split [get_full_name $port] /] end]
+      if {![dict exists $port_caps $port_name]} {
+        puts "FLAT_HOP FAIL $corner: no extracted net for port $port_name"
+        exit 1
+      }
+      dict set port_wires [lindex [split [get_full_name $port] /] 0] [dict get $port_caps $port_name]
+    }
+    # node_b's pin is its cells and its port's wire; node_a's port wire is part of node_a
+    dict set pin_loads [get_full_name $net] [expr {$capacitance + [dict get $port_wires node_b]}]
+    dict set port_loads [get_full_name $net] [expr {[dict get $port_wires node_a] + [dict get $port_wires node_b]}]
   }
 }
 
@@ -91,7 +125,7 @@ proc set_wire {hop delay loaded} {
   }
   foreach net [dict get $::hop_nets $hop] {
     set wire [expr {$loaded ? $::hop_load - [dict get $::pin_loads [get_full_name $net]] : 0.0}]
-    set_load $wire $net
+    set_load [expr {$wire + [dict get $::port_loads [get_full_name $net]]}] $net
   }
 }
 

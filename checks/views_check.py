@@ -7,10 +7,9 @@ import subprocess
 import sys
 import tomllib
 
-# A model arc may be kinder than the block's derated timing of the same arc by this much. The views' session
-# times the arcs on the wires it has just extracted and this check on the SPEF it wrote, under the same
-# conditions, and the two differed by up to 0.24 ps.
-TOLERANCE_PS = 0.5
+# A model arc may be kinder than the block's derated timing of the same arc by this much, which covers the
+# rounding of the Liberty text
+TOLERANCE_PS = 0.01
 
 parser = argparse.ArgumentParser(prog="python3 checks/views_check.py")
 parser.add_argument("views", help="folder written by make views")
@@ -529,7 +528,7 @@ for corner in corners:
                        VIEWS_ARCS=os.path.join(arguments.work, f"block_{corner}.txt"))
     log = open(os.path.join(arguments.work, f"views_timing_{corner}.log"), "w")
     sessions[corner] = (subprocess.Popen([arguments.openroad, "-no_init", "-no_splash", "-exit", "-threads",
-                                          arguments.threads, "checks/views_timing.tcl"], stdout=log,
+                                          arguments.threads, "flow/view_arcs.tcl"], stdout=log,
                                          stderr=subprocess.STDOUT, env=environment), log)
 for session, log in sessions.values():
     session.wait()
@@ -546,6 +545,8 @@ def read_block_arcs(corner):
     arcs = {}
     for line in open(os.path.join(arguments.work, f"block_{corner}.txt")):
         fields = line.split()
+        if fields[:1] == ["slew"] and len(fields) == 2:
+            continue
         if fields[:1] == ["bound"] and len(fields) == 2:
             arcs[("bound", fields[1])] = None
         elif fields[:1] == ["check"] and len(fields) == 6:

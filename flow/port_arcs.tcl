@@ -74,7 +74,7 @@ proc write_check_arcs {arcs_file side} {
 }
 
 # Outputs are timed ahead of any change of the input edges: after those, set_load on the outputs no longer took
-# effect below the constraints' 10 fF in a session that read its wires from a file
+# effect below the constraints' 10 fF
 proc write_output_arcs {arcs_file loads} {
   set arc_count 0
   foreach load $loads {

@@ -51,62 +51,10 @@ read_spef $views_dir/irc_node_$corner.spef
 
 # TIMING MODEL
 # The model holds nominal delays: write_timing_model leaves out the derates, the clock uncertainty and CRPR. It is
-# kept in a work folder, and the hand-off views are made from it below.
+# kept in a work folder; flow/view_arcs.tcl times the block's derated arcs in a session of its own, and
+# flow/view_liberty.py writes the hand-off views from both.
 set model_dir $build_dir/views_model
 file mkdir $model_dir
 set nominal_lib $model_dir/irc_node_${corner}_nominal.lib
 write_timing_model -library_name irc_node_$corner -cell_name irc_node $nominal_lib
-
-# DERATED ARCS OF THE BLOCK
-# Every port arc is timed again under the model's conditions, with the block's derates and reconvergence credit.
-# The uncertainty is left out, because the top adds its own. The clock pins take an ideal edge, as in the model.
-# Hold arcs take the sharpest edge at the data pins, and setup arcs the slowest edge of the node's own chain_out
-# outputs into the 10 fF of the port budgets, so that neither is kinder than a hop within its budget.
-set_clock_uncertainty -setup 0 [all_clocks]
-set_clock_uncertainty -hold 0 [all_clocks]
-
-set lib_file [open $nominal_lib]
-set lib_lines [split [read $lib_file] \n]
-close $lib_file
-set budget_load 10.0
-set loads {}
-set setup_slew 0.0
-set pin ""
-set table ""
-foreach line $lib_lines {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  if {[regexp {^\s*(\w+)\(template_1\) \{} $line -> table]} {
-    continue
-  }
-  if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index]} {
-    set index [split [string map {" " ""} $index] ,]
-    if {![llength $loads]} {
-      set loads $index
-    }
-  }
-  if {[string match chain_out_* $pin] && $table in {rise_transition fall_transition}
-      && [regexp {^\s*values\("([^"]+)"\);} $line -> values]} {
-    set values [split [string map {" " ""} $values] ,]
-    for {set point 1} {$point < [llength $index] - 1 && [lindex $index $point] < $budget_load} {incr point} {}
-    lassign [lrange $index [expr {$point - 1}] $point] load_low load_high
-    lassign [lrange $values [expr {$point - 1}] $point] slew_low slew_high
-    set slew [expr {$slew_low + ($slew_high - $slew_low) * ($budget_load - $load_low) / ($load_high - $load_low)}]
-    set setup_slew [expr {max($setup_slew, $slew)}]
-  }
-}
-if {![llength $loads] || $setup_slew <= 0} {
-  puts "VIEWS FAIL: no load index or chain_out transition in $nominal_lib"
-  exit 1
-}
-
-source flow/port_arcs.tcl
-set arcs_file [open $model_dir/irc_node_${corner}_derated.txt w]
-puts $arcs_file [format "slew %.3f" $setup_slew]
-set arc_count [write_output_arcs $arcs_file $loads]
-set_input_transition 0 [data_inputs]
-incr arc_count [write_check_arcs $arcs_file min]
-set_input_transition $setup_slew [data_inputs]
-incr arc_count [write_check_arcs $arcs_file max]
-close $arcs_file
-puts [format "VIEWS %s: %s and %d derated arcs, setup arcs at a %.1f ps edge" $corner [file tail $nominal_lib] \
-  $arc_count $setup_slew]
+puts "VIEWS $corner: [file tail $nominal_lib]"
