@@ -329,3 +329,39 @@ them, and ``equiv`` and ``rtl`` in the whole sign-off run of the third pass
        is unchanged.
      - all bench runs; sign-off ``bench``, ``coverage``, ``mutants``,
        ``equiv`` and ``slack``
+
+Timing views
+------------
+
+The views of release 1.0 were read against two copies of the final netlist
+joined flat, which is how the chip's hop between adjacent nodes behaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A chain hop at FF with 25 ps between the two ``clk`` pins. On the
+       views of release 1.0 it held +27.4 ps of hold with 10 fF of wire and
+       +16.6 ps with the next node's pin alone; the two netlists joined flat,
+       with the block's derates, hold +13.3 ps and -0.3 ps. The views carried
+       no derates: ``write_timing_model`` leaves them out, and the top cannot
+       derate a hold arc, which is a clock path less a data path. Chip timing
+       on those views would pass a hop, or a wider skew between nodes, that
+       the block fails.
+     - high
+     - Each corner's views session times every port arc again with the
+       block's derates, and an early and a late Liberty carry those figures
+       (hold arcs at a step input, setup arcs at the node's own output edge
+       into 10 fF). The flat hop is the reference, and the views must read
+       every hop at least as harsh. The integration notes give the 10 fF
+       rule with its size; the hop with the pin alone, which misses by
+       0.3 ps, is only reported.
+     - ``make check-hop-flat``, ``make check-views``, ``make check-hop``,
+       ``make check-hop-agreement`` in ``make signoff`` of release 1.0.1;
+       run record Hop views

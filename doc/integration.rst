@@ -9,7 +9,10 @@ grid and test must respect.
 
 Every figure names the run it comes from. "Final" is the database of ``make
 signoff`` at commit df2b6c7 (RTL f2884ee) and its hand-off views from ``make
-views``, on which sign-off passed (run record Sixth pass).
+views``, on which sign-off passed (run record Sixth pass). "Views 1.0.1" are
+the views of release 1.0.1, written from that same layout, and "flat" is
+``make check-hop-flat`` on its netlist and extracted wires (run record Hop
+views).
 
 Joining a chain
 ---------------
@@ -204,26 +207,26 @@ the registers.
      - 228.7 ps
      - 197.5 ps
      - final, sign-off ``clocks``
-   * - earliest register (``chain_out`` branch)
+   * - earliest register (``chain_out`` branch), nominal
      - 128.0 ps
      - 93.8 ps
      - 74.5 ps
-     - final, Liberty ``min_clock_tree_path``, rising edge
-   * - latest register
+     - final, nominal model, ``min_clock_tree_path``, rising edge
+   * - latest register, nominal
      - 361.2 ps
      - 288.7 ps
      - 252.4 ps
-     - final, Liberty ``max_clock_tree_path``, rising edge
-   * - ``chain_out`` change after the ``clk`` pin, into 1.44 fF
-     - 230.1 to 241.2 ps
-     - 165.9 to 171.4 ps
-     - 128.1 to 132.6 ps
-     - final, Liberty
-   * - ``chain_in`` hold after the ``clk`` pin
-     - 72.9 ps
-     - 72.0 ps
-     - 72.9 ps
-     - final, Liberty
+     - final, nominal model, ``max_clock_tree_path``, rising edge
+   * - earliest ``chain_out`` change after the ``clk`` pin, into 10 fF
+     - 226.3 to 239.5 ps
+     - 162.9 to 169.8 ps
+     - 126.3 to 130.5 ps
+     - views 1.0.1, early Liberty
+   * - ``chain_in`` hold after the ``clk`` pin, largest
+     - 91.9 ps
+     - 87.4 ps
+     - 85.8 ps
+     - views 1.0.1, Liberty
    * - ``chain_in`` lead *L* derived from the tree at a 10 fF hop
      - 61.4 ps
      - 73.3 ps
@@ -243,10 +246,8 @@ the registers.
 The ``ring_clk`` mean arrival is 140.8 ps at SS, 106.4 ps at TT and 88.3 ps at
 FF (final, sign-off ``clocks``).
 
-The Liberty views hold nominal delays, without the derates, the clock
-uncertainty and the reconvergence credit that sign-off applies. The
-``chain_out`` launch stands four delay cells later than the tree first built
-it, which widens the ``chain_in`` window of the next node. The earliest
+The ``chain_out`` launch stands four delay cells later than the tree first
+built it, which widens the ``chain_in`` window of the next node. The earliest
 register therefore arrives later than the 100 to 120 ps of the plan.
 
 The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
@@ -259,11 +260,13 @@ lighter hop switches earlier and spends part of the allowance. The leads in the
 SDC must be at least the derived ones, which ``make chain-window`` checks. The
 ``ring_clk`` pins of adjacent nodes take the same 25 ps.
 
-The derived leads stand 0.5 to 0.7 ps under the SDC's on the final database,
-so the SDC's leads, which were chosen with about 10 ps in hand for the layout
-before the last ECO, are now close to the tree's own figures. A change that
-launches ``chain_out`` earlier fails ``make chain-window`` until the leads in
-the SDC are raised.
+The SDC's leads are the derived ones rounded up to the next picosecond, 0.5
+to 0.7 ps above them on the final database. A change that launches
+``chain_out`` earlier fails ``make chain-window`` until the leads in the SDC
+are raised. The window check is harsher than the hop itself: its minimum
+input delay counts from the early, derated arrival of the reference register
+(183.4 ps at FF against a mean of 197.5 ps), so it reads +3.2 ps at FF where
+the flat hop reads +13.3 ps (Chain hop below).
 
 The budgets outside the node, in the functional mode, are:
 
@@ -294,6 +297,151 @@ The budgets outside the node, in the functional mode, are:
 
 The hop wire and the skew between the two ``clk`` pins share what the
 ``chain_out`` and ``chain_in`` budgets leave between them.
+
+Timing views
+------------
+
+Each corner has two Liberty files. ``irc_node_CORNER_early.lib`` is read
+with ``read_liberty -min`` and serves hold, ``irc_node_CORNER_late.lib`` is
+read with ``-max`` and serves setup. ``write_timing_model`` writes nominal
+delays only, and a derate that the top applies to a setup or hold arc cannot
+stand in for the block's, since such an arc is the difference of a clock path
+and a data path. So the views session times every port arc of the block again
+and ``flow/view_liberty.py`` writes those figures into the model's arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In the views
+   * - Derates, 5% on cells and wires, 10% on the SRAMs
+     - yes, in every setup, hold and clock-to-output arc; the clock tree arcs
+       are scaled by 0.95 and 1.05
+   * - Clock uncertainty
+     - no: the top applies its own (30 ps setup, 8 ps hold in the block)
+   * - Reconvergence credit
+     - the block's own, which is zero on every port arc, since each arc has
+       one clock path; the top takes its own credit
+   * - Clock pin
+     - an ideal edge, as in ``write_timing_model``
+   * - Input edge of the hold arcs
+     - a step, the harshest for hold
+   * - Input edge of the setup arcs
+     - the slowest edge of the node's own ``chain_out`` outputs into the 10 fF
+       of the port budgets: 62.0 ps at SS, 40.3 ps at TT, 28.9 ps at FF. Every
+       data input carries it as ``max_transition``
+   * - The two reset inputs
+     - their only arcs are the one-cycle bounds of the reset synchronizers,
+       kept as the model writes them
+
+The margin that each corner folds into the model's arcs, the new figure less
+the nominal one, is below. Besides the derates it holds the input edges above,
+and the early clock-to-output arcs also take the shortest path to each output,
+where the nominal model gives one table for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS
+     - TT
+     - FF
+   * - ``chain_in`` hold
+     - +19.0 to +20.7 ps
+     - +14.9 to +15.9 ps
+     - +12.6 to +13.4 ps
+   * - ``chain_in`` setup
+     - +29.3 to +34.3 ps
+     - +21.1 to +24.7 ps
+     - +16.6 to +19.0 ps
+   * - ``chain_out`` early clock-to-output
+     - -35.3 to -21.2 ps
+     - -23.7 to -14.5 ps
+     - -17.1 to -11.0 ps
+   * - ``chain_out`` late clock-to-output
+     - +11.5 to +23.6 ps
+     - +8.3 to +16.1 ps
+     - +6.4 to +11.9 ps
+   * - every port, hold
+     - +3.6 to +28.9 ps
+     - +2.8 to +21.6 ps
+     - +2.4 to +17.9 ps
+   * - every port, setup
+     - +18.0 to +49.7 ps
+     - +11.4 to +35.5 ps
+     - +7.6 to +26.4 ps
+   * - every port, early clock-to-output
+     - -132.4 to -17.8 ps
+     - -89.6 to -12.8 ps
+     - -65.5 to -9.7 ps
+   * - every port, late clock-to-output
+     - +8.1 to +41.9 ps
+     - +5.9 to +29.8 ps
+     - +4.6 to +23.1 ps
+
+Figures are from the views 1.0.1 (``build/irc_node/views_model``).
+``make check-views`` times every arc again on the routed database with the
+views' SPEF and fails where a view is kinder than that timing by more than
+0.01 ps, the rounding of the Liberty text.
+
+Chain hop
+---------
+
+``make check-hop-flat`` joins two copies of the final netlist, each with its
+own extracted wires, by their chain, broadcast and ring ports, and times them
+with the block's derates, uncertainty and reconvergence credit. The late
+node's ``clk`` pin is 25 ps behind the other's, either way, and the hop wire
+is swept from no delay up to what the port budgets leave (300 ps on the
+chain). This is the reference for the hop; ``make check-hop`` times the same
+two nodes on the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain hop, worst slack
+     - Flat, 10 fF
+     - Flat, pin alone
+     - Views, 10 fF
+     - Views, pin alone
+   * - setup at SS
+     - +354.8 ps
+     - +384.9 ps
+     - +351.8 ps
+     - +372.5 ps
+   * - hold at SS
+     - +115.8 ps
+     - +85.5 ps
+     - +105.7 ps
+     - +84.0 ps
+   * - hold at TT
+     - +50.0 ps
+     - +31.1 ps
+     - +43.1 ps
+     - +30.0 ps
+   * - hold at FF
+     - +13.3 ps
+     - -0.3 ps
+     - +8.4 ps
+     - -1.1 ps
+
+"10 fF" is the hop wire and the next node's pin together, and "pin alone" is
+that pin with no wire. The broadcast and ring hops, with the pin alone, hold
+at least 21.6 ps in every case (flat). The views read every hop harsher than
+the flat netlists, by up to 15.3 ps, which ``make check-hop-agreement`` holds
+to 20 ps, because their setup and hold arcs are single figures taken at the
+harshest input edge.
+
+Each ``chain_out`` to ``chain_in`` hop of the chip must carry at least 10 fF,
+wire and pin together. On M4, at the kit's 0.189 fF/um, that is at least
+49.2 um of wire for the lightest ``chain_in`` pin (0.68 fF at SS) and 45.5 um
+for the heaviest (1.38 fF at FF), so the chip routes every chain hop with at
+least 50 um of M4 or the same capacitance on another layer. The straight hop
+across the 4 um gap between two nodes is about 0.8 fF.
+
+A lighter hop switches the upstream output earlier. With the pin alone the
+hop misses hold at FF by 0.3 ps with 25 ps of skew, since the 10 fF carry
+13.6 ps of hold at FF (18.9 ps at TT and 30.3 ps at SS). Such a hop closes
+only if the ``clk`` pins of the two nodes are at most 24.7 ps apart.
 
 Scan
 ----
