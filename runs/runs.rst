@@ -384,3 +384,13 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 73,538
      - 11,482
+   * - `Hop views <hop-views.rst>`_
+     - f2884ee
+     - views of the final database with derated arcs, flat hop of two copies (no layout change)
+     - 2.2
+     - 0
+     - 3.2
+     -
+     - 0
+     - 73,538
+     - 11,482
