@@ -1,3 +1,28 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 of ``irc_node`` is the design of commit bab6223: the layout,
+RTL, constraints and sign-off configuration of release 1.0, with the timing
+views that carry the block's derates and the new hop checks (``hop-views.rst``).
+
+``make signoff THREADS=8`` ran at commit bab6223 in a clean clone with an empty
+build folder, from 07:27 to 11:40 (4 hours 13 minutes). It built every stage,
+wrote the views and ran sign-off and every project check, and exited with
+status 0::
+
+    SIGNOFF PASS irc_node: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` came out unchanged, so the rebuilt database gives the
+figures of release 1.0. ``make check-views`` passed (0 of 88 items failed),
+``make check-hop``, ``make check-hop-flat`` and ``make check-hop-agreement``
+passed (16 of 16 hops, the views 0.8 to 15.3 ps harsher than flat), as did the
+window, scan, four-state, SLVT, utilization and power checks. The files that
+it wrote in ``runs/`` (paths, power excerpts, picture) differ from release 1.0
+in their title lines only.
+
+Not done: ``signoff run signoff/irc_node.toml --release`` has not been run on
+this database.
+
 Release 1.0
 ===========
 

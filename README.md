@@ -12,22 +12,27 @@ factor broadcast by the root and adds the result into the chain. It runs at
 
 ![Routed node of the final database: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
 
-The final database of `make signoff` at commit df2b6c7, RTL of commit f2884ee (`runs/sixth-pass.rst`).
+The final database of `make signoff` from an empty build folder at commit bab6223 (release 1.0.1), RTL of commit f2884ee (`runs/release.rst`).
 
-The design is **signed off**. `make signoff` at commit df2b6c7 built the
-final database through the ECO and threshold-voltage stages, wrote the views,
-and ran `signoff run signoff/irc_node.toml --record`, which gave SIGNOFF PASS
-in both modes at every corner, and every project check, all of which passed
-(`runs/sixth-pass.rst`). `signoff/pending` is empty. The run started in a clean clone
-whose build folder already held the stages up to detailed routing, built
-there from an empty folder by the fifth pass, and the ECO stage of the sixth
-pass; their content stamps were unchanged, so make reused them. A run of
-`make signoff` from an empty build folder was not made this time, so its
-duration from scratch is not measured; the stage times are in the run
-records. **Release 1.0** is the design of commit df2b6c7. `signoff run
-signoff/irc_node.toml --release` passed on its database (SIGNOFF PASS, 29
-checks, the record within 2% of `runs/signoff.csv`), as `runs/release.rst`
-records with the run's project checks.
+The design is **signed off**. **Release 1.0.1** is the design of commit
+bab6223. `make signoff THREADS=8` ran at that commit in a clean clone with an
+empty build folder: it built every stage from synthesis through the ECO,
+threshold-voltage and finish stages, wrote the views, and ran `signoff run
+signoff/irc_node.toml --record`, which gave SIGNOFF PASS in both modes at every
+corner, and every project check, all of which passed. The run took
+4 hours 13 minutes at 8 threads (`runs/release.rst`). `signoff run signoff/irc_node.toml
+--release` has not yet been run on this database. `signoff/pending` is empty.
+
+Since release 1.0 (commit df2b6c7) the layout, RTL, constraints (but for one
+comment) and sign-off configuration are unchanged, and the rebuilt database gives the same
+sign-off figures. What changed is the timing views and their checks
+(`runs/hop-views.rst`): each corner now has an early and a late Liberty that
+carry the block's derates, `make check-views` compares every port arc with the
+block's derated timing, `make check-hop-flat` times two copies of the final
+netlist joined flat as the reference for the hop between nodes, and the views
+must read every hop at least as harsh as the flat netlists. The comment on the
+`chain_in` leads in their SDC now gives the leads that the final layout
+derives.
 
 **RTL freeze.** The RTL was frozen at commit 49e81ec. Three RTL changes
 followed: two in the covariance write-back for its setup miss in the second
@@ -38,11 +43,11 @@ synthesis had merged into one flop with 65 loads, the third pass's setup miss
 
 ## Targets and results
 
-Every figure comes from the run of `make signoff` at commit df2b6c7 on the RTL
-of commit f2884ee (`runs/sixth-pass.rst`): sign-off's own checks of that run,
-or the project's check named in the last column, run by the same target on
-the same database. Placement figures come from the fifth pass, whose stages
-up to detailed routing that database is built on (`runs/fifth-pass.rst`).
+Every figure comes from the run of `make signoff` from an empty build folder
+at commit bab6223 on the RTL of commit f2884ee (`runs/release.rst`): sign-off's own
+checks of that run, or the project's check named in the last column, run by
+the same target on the same database. Placement figures come from the flow
+reports of that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,7 +73,9 @@ up to detailed routing that database is built on (`runs/fifth-pass.rst`).
 | DRC, LVS, routing | no marker beyond a stock block's | pass (0 router violations, 0 open nets) | sign-off `drc`, `lvs`, `routing` |
 | Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh` |
 | Four-state reset | no unknown control output | passes | `checks/four_state/run.sh` |
-| Views and chain hop | the views agree with the routed database; a hop closes with 25 ps of skew | 19 of 19 items pass (within 1.4 ps of the database); hop setup at SS and hold at SS, TT and FF pass | `make check-views`, `make check-hop` |
+| Timing views | no arc kinder than the block's derated timing | every port arc of the early and late Liberty at SS, TT and FF equal to the block's derated timing (within 0.01 ps), 88 items | `make check-views` |
+| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +13.3 ps at FF, +50.0 at TT, +115.8 at SS; setup +354.8 ps at SS with 300 ps of wire; with the next node's pin alone, reported only: hold -0.3 ps at FF | `make check-hop-flat` |
+| Chain hop on the views | met as flat, never kinder than flat | hold +8.4 ps at FF, 0.8 to 15.3 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
 | CI time | about 20 minutes | 9.7 minutes (580 s), 9 of 9 steps passing, in a clean clone with an empty HOME and nothing else running | `.ci/run` on af32a84 |
 | Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open | sign-off, `--record` |
 
@@ -78,12 +85,17 @@ macros; the ratios count standard cells only.
 Closed: every target above, in both modes at every corner, on the database
 that `make signoff` builds. Open or weak:
 
-- No `make signoff` from an empty build folder ran for release 1.0 (see the
-  status above), so the rebuild time from scratch is not measured.
 - The final margins are small: setup +2.2 ps at SS, hold +3.2 ps at FF, and the
-  `chain_in` leads in the SDC stand 0.5 to 0.7 ps over the derived ones. The
-  SDC's comment on those leads still gives the 10 ps in hand of the layout
-  before the last ECO.
+  `chain_in` leads in the SDC stand 0.5 to 0.7 ps over the derived ones.
+- A chain hop with the next node's pin alone, and no wire, misses hold at FF by
+  0.3 ps in the flat check (reported only); the integration notes require
+  10 fF on every chain hop, which carries 13.6 ps of hold at FF.
+- The views hold single setup and hold figures taken at the harshest input
+  edge, so they read a hop up to 15.3 ps harsher than the flat netlists. The
+  reset inputs keep the model's arcs, which stand for the one-cycle bounds of
+  their synchronizers, and `make check-views` lists them as not compared.
+  That check times the arcs with the same procedure as the views session; the
+  flat hop is the independent reference (`runs/hop-views.rst`).
 - Three leaf buffers of the covariance sum clock are one threshold voltage
   slower than the tree built them, a small deliberate capture delay that the
   threshold-voltage stage and sign-off check (`runs/sixth-pass.rst`).
@@ -105,7 +117,7 @@ kept FOLD = 8, the smallest netlist of the four values allowed.
 | `tests/cases/` | generated bench cases (committed with their generator) and bad inputs of the project's checks |
 | `constraints/` | SDC for the modes `func` and `shift`, and the `chain_in` minimum delays of `func` in a file of their own |
 | `flow/` | OpenROAD Tcl stages and Python-on-OpenDB scripts: synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, threshold-voltage swaps, finish, views, layout picture |
-| `checks/` | the project's own checks: four-state reset, scan shift, power reports and ratios, SLVT share, utilization, `chain_in` window, views read-back, chain hop on the views; the worst-path excerpts |
+| `checks/` | the project's own checks: four-state reset, scan shift, power reports and ratios, SLVT share, utilization, `chain_in` window, views read-back, chain hop on the views and on two flat netlists; the worst-path excerpts |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | run table, run records, the layout picture, power excerpts and sign-off's worst paths |
 
@@ -123,13 +135,16 @@ Verilog 13, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scrip
 | `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, four-state reset, flow through global placement with its checks, `signoff run --early`, the floorplan check and the power checks on their bad inputs |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt-swap`, `make finish` | the flow up to each stage; each stage saves a database under `build/irc_node/` and is redone only when its inputs' content changes. The ECO stage repairs and routes the routed database again on its extracted wires; the threshold-voltage stage then changes only threshold voltages on the ECO's extracted wires, with no routing, and `make finish` reads its database |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml --record` (which writes `runs/signoff.csv`), sign-off's worst setup path at SS and hold path at FF in `runs/paths`, every project check below, the power excerpts in `runs/power` and the layout picture; each check runs even when an earlier one fails |
-| `make views` | hand-off views: GDS, LEF abstract, netlist, the SDC of each mode, and Liberty and SPEF for SS, TT and FF, one corner a session |
-| `make check-views`, `make check-views-bad` | the views read back against the RTL ports, pin sides and layers, the routed outline and the routed timing at each corner (within 3 ps); the bad target shows the check failing on an abstract with two pins swapped |
-| `make check-hop`, `make check-hop-bad` | two nodes joined by their chain, broadcast and ring ports, timed on the views with 25 ps of skew between their `clk` pins either way: setup at SS, hold at SS, TT and FF; the bad target shows it failing at 150 ps |
+| `make views` | hand-off views: GDS, LEF abstract, netlist, the SDC of each mode, SPEF for SS, TT and FF, and an early (hold, `read_liberty -min`) and a late (setup, `-max`) Liberty a corner that carry the block's derated arcs; each corner's model and arcs are written in sessions of their own |
+| `make check-views`, `make check-views-bad` | the views read back against the RTL ports, pin sides and layers, the routed outline, and every port arc against the block's derated timing on the routed database at each corner; the bad target shows the check failing on an abstract with two pins swapped and on the nominal models |
+| `make check-hop`, `make check-hop-bad` | two nodes joined by their chain, broadcast and ring ports, timed on the views with 25 ps of skew between their `clk` pins either way, the chain hop at 10 fF and with the next node's pin alone: setup at SS, hold at SS, TT and FF; the bad target shows it failing at 150 ps |
+| `make check-hop-flat`, `make check-hop-flat-bad` | the same hop on two copies of the final netlist, each with its extracted wires, with the block's derates, uncertainty and reconvergence credit: the reference for the hop; the bad target shows it failing at 150 ps |
+| `make check-hop-agreement`, `make check-hop-agreement-bad` | the views must read every hop at least as harsh as the flat netlists and at most 20 ps harsher; the bad target shows the nominal models failing it |
 | `make chain-window`, `make chain-window-bad` | the `chain_in` window at SS, TT and FF on the final database: the leads derived from the built tree against the constraints', and setup and hold; the bad target shows it failing on leads kinder than the derived ones |
 | `make power-ratios`, `make power-ratios-bad` | the three power workloads on the final netlist, their reports at TT and the two ratios, then full load at SS with 3 mW a SRAM; `POWER_EXCERPTS=runs/power` rewrites the committed excerpts |
 | `make picture` | the layout picture `runs/routed.png` from the final database |
 | `tb/run_local.sh [run]` | the bench runs locally with Verilator |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the model |
 
-The design has one level, so flat timing across a hierarchy does not apply.
+The design has one level. Flat timing across two copies, the hop between
+adjacent nodes of the chip, is `make check-hop-flat`.
