@@ -419,7 +419,7 @@ POWER_FOLDER   ?= $(BUILD)/checks/power
 POWER_EXCERPTS ?= $(POWER_FOLDER)/excerpts
 POWER_RUNS      = workload idle partial
 export TYPICAL_LIBS POWER_FOLDER
-power_report = env -u FLOW_SCAN_FREE POWER_CORNER=$(2) POWER_VCD=$(POWER_FOLDER)/$(1).vcd POWER_REPORT=$(POWER_FOLDER)/$(3) \
+power_report = env -u FLOW_SCAN_FREE $(4) POWER_CORNER=$(2) POWER_VCD=$(POWER_FOLDER)/$(1).vcd POWER_REPORT=$(POWER_FOLDER)/$(3) \
   POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) checks/power_reports.tcl > $(POWER_FOLDER)/$(3).log 2>&1 \
   || { tail -5 $(POWER_FOLDER)/$(3).log; exit 1; }
@@ -438,6 +438,46 @@ power-ratios:
 	  $(PYTHON) checks/power_excerpt.py $(POWER_FOLDER) $(POWER_EXCERPTS) --design "$(POWER_DESIGN)" \
 	    --netlist $(POWER_NETLIST) || exit 1; \
 	  exit $$status
+
+# MULTIPLIER EXTREMES
+# The projection multiplier at coefficients -2048 and 2047 for every 17-bit residual, product negated and not;
+# the bad target runs it on a copy whose negate input is cut and must fail
+BOOTH_FOLDER = $(BUILD)/checks/booth
+.PHONY: booth-extremes booth-extremes-bad
+booth-extremes:
+	@mkdir -p $(BOOTH_FOLDER)
+	iverilog -g2012 -o $(BOOTH_FOLDER)/sim tests/units/booth_extremes_tb.sv rtl/booth_multiplier.sv
+	vvp -n $(BOOTH_FOLDER)/sim | tee $(BOOTH_FOLDER)/booth.log | grep BOOTH_EXTREMES
+	@grep -qx 'BOOTH_EXTREMES PASS' $(BOOTH_FOLDER)/booth.log
+
+booth-extremes-bad:
+	@mkdir -p $(BOOTH_FOLDER)
+	sed 's/assign negative = bits\[2\] ^ negate;/assign negative = bits[2];/' rtl/booth_multiplier.sv > $(BOOTH_FOLDER)/bad.sv
+	! cmp -s rtl/booth_multiplier.sv $(BOOTH_FOLDER)/bad.sv
+	iverilog -g2012 -o $(BOOTH_FOLDER)/bad tests/units/booth_extremes_tb.sv $(BOOTH_FOLDER)/bad.sv
+	vvp -n $(BOOTH_FOLDER)/bad > $(BOOTH_FOLDER)/bad.log
+	grep -qx 'BOOTH_EXTREMES FAIL' $(BOOTH_FOLDER)/bad.log
+
+# POWER BREAKDOWN
+# The full-load run of make power-ratios on its database, one line per cell, summed by unit, class, clock gate
+# and register bank
+.PHONY: power-breakdown power-estimate
+power-breakdown:
+	@test -f $(POWER_FOLDER)/workload.vcd || { echo "power-breakdown: run make power-ratios first"; exit 1; }
+	$(call power_report,workload,TT,workload.cells.rpt,POWER_INSTANCES=$(POWER_FOLDER)/workload.cells.tsv)
+	$(PYTHON) checks/power_breakdown.py $(POWER_FOLDER)/workload.cells.tsv > $(POWER_FOLDER)/breakdown.txt
+	@echo "power-breakdown: $(POWER_FOLDER)/breakdown.txt"
+
+# POWER ESTIMATE BEFORE ROUTING
+# The same run on a placed or clock-tree database, its wires estimated from placement, to judge a change
+# before it is routed
+ESTIMATE_DB     ?= $(BUILD_DIR)/5_cts.odb
+ESTIMATE_FOLDER ?= $(BUILD)/checks/estimate/$(basename $(notdir $(ESTIMATE_DB)))
+power-estimate:
+	@test -f $(ESTIMATE_DB) || { echo "power-estimate: $(ESTIMATE_DB) not found"; exit 1; }
+	POWER_FOLDER=$(ESTIMATE_FOLDER) checks/power_sim.sh $(ESTIMATE_DB) workload
+	$(MAKE) --no-print-directory power-breakdown POWER_FOLDER=$(ESTIMATE_FOLDER) POWER_DB=$(ESTIMATE_DB) POWER_SPEF=placement
+	@sed -n '/^Power by unit/,/^all /p' $(ESTIMATE_FOLDER)/breakdown.txt
 
 # Both scripts must fail on the bad inputs: the idle run of the case is above its limit, and its full-load report
 # is not at SS

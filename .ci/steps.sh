@@ -39,6 +39,10 @@ step gate_rules tb/run_local.sh
 # FOUR-STATE RESET
 step four_state checks/four_state/run.sh
 
+# PROJECTION MULTIPLIER AT THE COEFFICIENT EXTREMES, and the check failing on a cut negate input
+step booth_extremes make booth-extremes
+step booth_extremes_bad_input make booth-extremes-bad
+
 # FLOW THROUGH GLOBAL PLACEMENT, its checks and the floorplan targets
 step flow make ci-flow THREADS="$threads"
 

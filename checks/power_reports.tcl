@@ -89,3 +89,70 @@ close $report
 report_activity_annotation >> $::env(POWER_REPORT)
 report_power -digits 4 >> $::env(POWER_REPORT)
 puts "POWER_REPORT written to $::env(POWER_REPORT)"
+
+# INSTANCE TABLE
+# With POWER_INSTANCES set, one line per cell: its power, the switching of its clock and output pins, the
+# enable duty of a clock gate and the first cell that its output drives, for the breakdown by unit and class
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set scene [sta::cmd_scene]
+  set table [open $::env(POWER_INSTANCES) w]
+  puts $table [join {name master internal switching leakage total clock_density output_density enable_duty output_net net_type load driver} \t]
+  set cells 0
+  foreach inst [get_cells *] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if {[$master isBlock] || [string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]] \
+        || [string match "DECAP*" [$master getName]]} {
+      continue
+    }
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    set clock_density -
+    set output_density -
+    set enable_duty -
+    set output_net -
+    set net_type -
+    set load -
+    set driver -
+    foreach term [$db_inst getITerms] {
+      set pin_name [[$term getMTerm] getName]
+      if {[$term getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      lassign [get_property $pin activity] density duty origin
+      if {$pin_name in {CLK A} && [$term getNet] ne "NULL"} {
+        foreach source [[$term getNet] getITerms] {
+          if {[$source isOutputSignal]} {
+            set driver [[$source getInst] getName]
+          }
+        }
+      }
+      if {$pin_name eq "CLK"} {
+        set clock_density $density
+      } elseif {$pin_name eq "ENA"} {
+        set enable_duty $duty
+      } elseif {[$term isOutputSignal] && $output_net eq "-"} {
+        set output_density $density
+        set net [$term getNet]
+        if {$net ne "NULL"} {
+          set output_net [$net getName]
+          set net_type [$net getSigType]
+          foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+              set load [[$sink getInst] getName]
+              break
+            }
+          }
+        }
+      }
+    }
+    puts $table [join [list [$db_inst getName] [$master getName] $internal $switching $leakage $total \
+      $clock_density $output_density $enable_duty $output_net $net_type $load $driver] \t]
+    incr cells
+  }
+  close $table
+  puts "POWER_REPORT $cells cells written to $::env(POWER_INSTANCES)"
+}
