@@ -365,3 +365,90 @@ joined flat, which is how the chip's hop between adjacent nodes behaves.
      - ``make check-hop-flat``, ``make check-views``, ``make check-hop``,
        ``make check-hop-agreement`` in ``make signoff`` of release 1.0.1;
        run record Hop views
+
+Power recovery
+--------------
+
+Two changes of release 1.1 were read by a reviewer who had only the
+requirements and the changed specification: the projection lanes' operand
+order and the resizing of the clock buffers below the clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``FOLD`` = 7 (10 lanes) or 10 (7 lanes). Eight residual parts feed
+       eight products each, so a lane cannot keep one part for a whole
+       element; the plan gave no schedule for these values.
+     - medium
+     - The specification claims the held residual for eight lanes only
+       (``FOLD`` 8 and 9). At 7 and 10 the lanes follow the same term order
+       and change their residual within an element; the sum stays exact.
+     - ``FOLD`` is 8 in the package and only that value is built and run;
+       7, 9 and 10 are not run
+   * - P2
+     - Coefficient (0, -2048) of a real component's im x im term with an
+       imaginary residual of 1: negating the 12-bit coefficient would wrap to
+       -2048 and give -2048 instead of +2048.
+     - medium
+     - The specification states that the subtraction negates the product at
+       its full width (the multiplier's negate input flips every Booth digit),
+       never the coefficient.
+     - ``make booth-extremes``: the projection multiplier at coefficients
+       -2048 and 2047 for every 17-bit residual, negated and not (it fails
+       with the negate input cut, ``make booth-extremes-bad``); all bench
+       runs bit-exact. No bench case holds a -2048 coefficient in a data
+       element (the generator draws them from -2047 to 2047).
+   * - P3
+     - Partial load with layer mask 0011: with every lane serving all four
+       layers, "layer lanes are gated" gates nothing, and the lanes toggle
+       through the masked layers' cycles.
+     - medium
+     - With eight lanes array cycle *c* holds component *c* of layer *c*/2,
+       so in the cycles of a masked layer every lane's operand gate stays
+       shut (the operand enable takes the layer mask one cycle ahead); the
+       specification says so.
+     - ``+test=partial`` power report (partial-load ratio)
+   * - P4
+     - Resizing checked only the registers below the buffer being resized.
+       A smaller buffer unloads its driver, so sibling subtrees move
+       unchecked, and the tree can drift well past 2 ps. A first trial that
+       also resized the trunk moved the mean insertion at SS by -150 ps.
+     - medium
+     - The resizing was dropped. Checked as proposed (every register below
+       the gate, through nested gates, at both corners, with the timing
+       brought up to date after each trial size), only 55 of 1,558 buffers
+       could be made smaller within 2 ps. The clock-tree stage instead
+       removes the root buffer below each gate and lets a larger gate drive
+       the leaf buffers, which lowers the mean insertion.
+     - run record Power recovery; ``CTS_REPORT`` lines of the clock-tree
+       stage; sign-off ``slack`` and the ``chain_in`` window check on the
+       routed database of release 1.1
+   * - P5
+     - A buffer with no register below it (one that feeds an SRAM gate
+       alone) has no arrival to check and would shrink freely.
+     - medium
+     - Does not arise: no buffer is resized. The root buffer is removed only
+       where it drives leaf buffers alone.
+     - ``CTS_REPORT clock gates`` line of the clock-tree stage
+   * - P6
+     - The fast corner was unchecked: +2 ps at SS can hide a larger move at
+       FF against an 8 ps hold uncertainty.
+     - low
+     - Does not arise: no buffer is resized. The removal of the root buffers
+       is judged by the mean insertion and hold at both corners.
+     - sign-off ``slack`` (hold at FF) on the routed database of release 1.1
+   * - P7
+     - The ``chain_out`` branch was tuned until its setup slack was just
+       positive; a later arrival there would break it.
+     - low
+     - The branch and the port registers' delay buffers hang on the trunk,
+       below no gate, so the change below the gates leaves them alone.
+     - sign-off ``slack`` (``chain_out`` output delay) on the routed database
+       of release 1.1

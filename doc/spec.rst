@@ -413,6 +413,17 @@ Clock gating and operand isolation
   with traffic.
 - Each multiplier reads only gated operand registers, so an idle multiplier's
   inputs hold still. Layer lanes that the mask turns off are gated.
+- A projection lane keeps its residual operand for the whole element. Term *t*
+  of every component, real or imaginary, takes the real residual part for even
+  *t* and the imaginary one for odd *t*, and its coefficient part follows
+  (real parts: re x re and im x im, imaginary parts: im x re and re x im). With
+  eight multipliers (``FOLD`` = 8 or 9) lane *m* always forms term *m*, so only
+  its coefficient operand changes from cycle to cycle. At ``FOLD`` = 7 or 10 a
+  lane still changes its residual within an element. The im x im terms of real
+  parts are subtracted by negating the product at its full width, never the
+  12-bit coefficient. The terms of a component are summed exactly, so the
+  order does not change the result. In the cycles of a layer that the mask
+  turns off, every lane's operand registers hold.
 - Configuration registers load only on APPLY.
 - Always-on logic (valid flops, counters, ``sym_ctrl``, the ring domain) uses no
   SLVT cells, to keep the idle leakage down.

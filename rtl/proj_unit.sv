@@ -56,14 +56,15 @@ module proj_unit
     return product / 16;
   endfunction
 
-  // real coefficient for even terms, imaginary for odd ones
+  // Term t of a component takes the real residual for even t and the imaginary one for odd t, in
+  // real and imaginary components alike, so a lane keeps its residual for the whole element when
+  // the array has eight multipliers. Real parts: re*re - im*im; imaginary parts: im*re + re*im.
   function automatic int coefficient_offset(int product);
-    return 2 * COEF_W * ((product % 8) / 2) + COEF_W * (product % 2);
+    return 2 * COEF_W * ((product % 8) / 2) + COEF_W * (((product / 8) % 2) ^ (product % 2));
   endfunction
 
-  // real parts: re*re - im*im; imaginary parts: re*im + im*re
   function automatic int x_offset(int product);
-    return 2 * RESIDUAL_W * ((product % 8) / 2) + RESIDUAL_W * (((product / 8) % 2) ^ (product % 2));
+    return 2 * RESIDUAL_W * ((product % 8) / 2) + RESIDUAL_W * (product % 2);
   endfunction
 
   function automatic logic subtract_of(int product);
