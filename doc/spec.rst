@@ -509,6 +509,12 @@ than 40 ps ahead of the mean at either corner get delay buffers on their own
 clock pins, since sign-off holds port registers within 50 ps of the mean and a
 deeper tree would raise the mean.
 
+The tree builder adds no dummy loads for balance. Below each clock gate it
+puts a root buffer of the clock root's size (BUFx16f) ahead of the gate's leaf
+buffers. Where that root drives leaf buffers alone, the flow removes it and the
+gate, an ICGx5 (SLVT) in place of the ICGx2, drives the leaf buffers itself.
+Both cut clock power at full load and lower the mean insertion.
+
 The ``chain_out`` registers hang on two buffers of their own, each under the
 registers of one half of the pin group, so that the clock slew at the far
 registers stays under the 60 ps limit. Both are fed from the root buffer

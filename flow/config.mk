@@ -67,6 +67,8 @@ SETUP_SLACK_MARGIN = 0
 # SLVT clock buffers and clock gates clustered 16 to a group within 60 um cut the mean insertion at SS from
 # about 510 to 350 ps in the flow's estimate, which the chain_in hold window needs
 CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_SL
+# Clock gates that drive their own leaf buffers
+CLOCK_GATE_CELL  = ICGx5_ASAP7_75t_SL
 CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_GATE_CLUSTER_SIZE = 16
 CTS_GATE_CLUSTER_DIAMETER = 60

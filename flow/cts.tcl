@@ -6,6 +6,8 @@ load_design $build_dir/4_place.odb
 # builder does not over-buffer. The tree builder takes the clock gates as macro sinks. Their own subtrees
 # are left out of the top tree's balance, since balancing against them added chains of up to 15 delay
 # buffers ahead of every ungated register.
+# The tree builder's dummy loads for balance are left out: at full load they and the load that they add to the
+# tree drew 0.51 mW, and the mean insertion at SS came out 4 ps lower without them.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -14,7 +16,8 @@ clock_tree_synthesis \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -no_insertion_delay \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # ROOT BUFFER AT THE CLOCK PIN
@@ -99,6 +102,51 @@ while {[llength $leaf_nets]} {
   incr removed
 }
 puts "CTS_REPORT chain_out branches: $count registers on two buffers, $removed idle tree buffers removed"
+
+# CLOCK GATE SUBTREES
+# The tree builder puts a root buffer of the clock root's size, BUFx16f, below every clock gate, ahead of the
+# gate's leaf buffers. Where that root drives leaf buffers alone, the gate drives them itself in a larger size,
+# CLOCK_GATE_CELL, and the root goes: one BUFx16f less below each such gate, which at full load drew 0.54 mW
+# in all, and a stage less, which lowers the mean insertion that the chain_in window pays for.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set roots_removed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach term [$gated_net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  set net_root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$net_root getMaster] getName]]} {
+    continue
+  }
+  set root_output [[$net_root findITerm Y] getNet]
+  set leaves {}
+  set leaf_buffers 1
+  foreach term [$root_output getITerms] {
+    if {[$term isInputSignal]} {
+      lappend leaves $term
+      set leaf_buffers [expr {$leaf_buffers && [string match BUF* [[[$term getInst] getMaster] getName]]}]
+    }
+  }
+  if {!$leaf_buffers} {
+    continue
+  }
+  foreach term $leaves {
+    $term disconnect
+    $term connect $gated_net
+  }
+  odb::dbInst_destroy $net_root
+  odb::dbNet_destroy $root_output
+  $gate swapMaster $gate_master
+  incr roots_removed
+}
+puts "CTS_REPORT clock gates: $roots_removed drive their leaf buffers as $::env(CLOCK_GATE_CELL), their root buffers removed"
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with the tree's mean arrival
