@@ -513,7 +513,10 @@ The tree builder adds no dummy loads for balance. Below each clock gate it
 puts a root buffer of the clock root's size (BUFx16f) ahead of the gate's leaf
 buffers. Where that root drives leaf buffers alone, the flow removes it and the
 gate, an ICGx5 (SLVT) in place of the ICGx2, drives the leaf buffers itself.
-Both cut clock power at full load and lower the mean insertion.
+Each leaf below a gate then takes the smallest SLVT buffer whose loads see no
+more clock slew at SS (on placement estimates) than 45 ps or than the BUFx16f
+gave them. Smaller leaves load the gate less, so the mean insertion falls
+while the clock power at full load drops by about a tenth of the block's.
 
 The ``chain_out`` registers hang on two buffers of their own, each under the
 registers of one half of the pin group, so that the clock slew at the far

@@ -67,8 +67,11 @@ SETUP_SLACK_MARGIN = 0
 # SLVT clock buffers and clock gates clustered 16 to a group within 60 um cut the mean insertion at SS from
 # about 510 to 350 ps in the flow's estimate, which the chain_in hold window needs
 CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_SL
-# Clock gates that drive their own leaf buffers
+# Clock gates that drive their own leaf buffers, the leaves' sizes, smallest first, and their loads' clock slew
+# at the slow corner on placement estimates (the ECO holds register clock pins under CLOCK_SLEW_TARGET)
 CLOCK_GATE_CELL  = ICGx5_ASAP7_75t_SL
+CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_LEAF_SLEW  = 45
 CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_GATE_CLUSTER_SIZE = 16
 CTS_GATE_CLUSTER_DIAMETER = 60

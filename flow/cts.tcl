@@ -148,6 +148,67 @@ foreach gate [$block getInsts] {
 }
 puts "CTS_REPORT clock gates: $roots_removed drive their leaf buffers as $::env(CLOCK_GATE_CELL), their root buffers removed"
 
+# LEAF BUFFER SIZES
+# Driven straight from a gate, a leaf buffer is BUFx16f only because the tree builder gave it the root's size.
+# Every leaf below a gate starts at the smallest of CLOCK_LEAF_CELLS, and in rounds with the wires estimated
+# again, a leaf whose loads see more clock slew at the slow corner than CLOCK_LEAF_SLEW, or than they saw from
+# the BUFx16f, goes one size up; past the largest it gets its built size back. Smaller leaves load the gate
+# less, so the mean insertion does not rise.
+proc leaf_slew {leaf} {
+  set slew 0.0
+  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
+set leaf_masters [lmap name $::env(CLOCK_LEAF_CELLS) {[ord::get_db] findMaster $name}]
+set leaf_means_before [lmap corner $corners {mean_clock_arrival clk $corner}]
+set built_leaves {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    set leaf [$term getInst]
+    if {[$term isInputSignal] && [string match BUF* [[$leaf getMaster] getName]] && [[$leaf findITerm Y] getNet] ne "NULL"} {
+      dict set built_leaves $leaf [list [$leaf getMaster] [leaf_slew $leaf]]
+    }
+  }
+}
+dict for {leaf built} $built_leaves {
+  $leaf swapMaster [lindex $leaf_masters 0]
+}
+set leaf_rounds 0
+set stepped 1
+while {$stepped && $leaf_rounds < 8} {
+  incr leaf_rounds
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set stepped 0
+  dict for {leaf built} $built_leaves {
+    lassign $built built_master built_slew
+    if {[$leaf getMaster] eq $built_master || [leaf_slew $leaf] <= max($::env(CLOCK_LEAF_SLEW), $built_slew)} {
+      continue
+    }
+    set index [lsearch -exact $leaf_masters [$leaf getMaster]]
+    $leaf swapMaster [expr {$index + 1 < [llength $leaf_masters] ? [lindex $leaf_masters [expr {$index + 1}]] : $built_master}]
+    incr stepped
+  }
+}
+estimate_parasitics -placement
+set sizes {}
+dict for {leaf built} $built_leaves {
+  dict incr sizes [[$leaf getMaster] getName]
+}
+puts [format "CTS_REPORT leaf buffers below the gates: %s after %d rounds; mean insertion %s ps before, %s ps after" \
+  [join [lmap {name count} $sizes {format "%d %s" $count $name}] ", "] $leaf_rounds \
+  [join [lmap time $leaf_means_before {format %.1f $time}] /] \
+  [join [lmap corner $corners {format %.1f [mean_clock_arrival clk $corner]}] /]]
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with the tree's mean arrival
 set ::clock_tree_built 1
