@@ -20,8 +20,20 @@ window, scan, four-state, SLVT, utilization and power checks. The files that
 it wrote in ``runs/`` (paths, power excerpts, picture) differ from release 1.0
 in their title lines only.
 
-Not done: ``signoff run signoff/irc_node.toml --release`` has not been run on
-this database.
+The release bars
+----------------
+
+``make signoff THREADS=8`` ran again at commit bab6223 in a clean clone with an
+empty build folder, from 14:53 to 19:20 (4 hours 27 minutes, beside other runs
+of the machine), exited with status 0 with SIGNOFF PASS and every project check
+passed, and wrote the same ``runs/signoff.csv`` and power excerpts as the run
+above (the excerpts differ in their title lines only). On that database
+``signoff run signoff/irc_node.toml --release -j 8`` ran from 19:29 to 19:47
+and exited with status 0::
+
+    SIGNOFF PASS irc_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was pending.
 
 Release 1.0
 ===========

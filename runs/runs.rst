@@ -394,3 +394,43 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 73,538
      - 11,482
+   * - `Power recovery <power-recovery.rst>`_, 1.0.1 rebuilt
+     - f2884ee
+     - clock tree of ``make signoff`` at bab6223 from an empty folder
+     - 0.3
+     - 0
+     - -17.3
+     -
+     -
+     - 73,186
+     - 11,269
+   * - `Power recovery <power-recovery.rst>`_, trial r10
+     - f2884ee
+     - 1.0.1 placement; clock tree without dummy loads, gates driving their leaves; global route and its repairs
+     - -45.5
+     - -419.7
+     - -23.3
+     -
+     -
+     - 76,310
+     - 11,416
+   * - `Power recovery <power-recovery.rst>`_, trial r11
+     - f2884ee
+     - 1.0.1 placement; as r10 with the leaf buffers sized, clock tree
+     - 0.0
+     - 0
+     - -25.2
+     -
+     -
+     - 71,573
+     - 10,852
+   * - `Power recovery <power-recovery.rst>`_, trial r11
+     - f2884ee
+     - global route and its repairs
+     - -57.3
+     - -407.7
+     - -14.6
+     - 0
+     -
+     - 75,800
+     - 11,176

@@ -38,6 +38,11 @@ workload = "test=workload"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
 
+# Release 1.1 at full load: 34.64 mW in release 1.0.1, of which 15 mW are the five SRAMs at 3 mW each
+[[goal]]
+figure = "power_mw"
+max = 32.8
+
 # CLOCK BRANCH OF THE CHAIN OUTPUT
 [[timing.offset]]
 name = ["u_chain.chain_out_data_q*", "u_chain.chain_out_valid_q*"]

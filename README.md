@@ -20,8 +20,24 @@ empty build folder: it built every stage from synthesis through the ECO,
 threshold-voltage and finish stages, wrote the views, and ran `signoff run
 signoff/irc_node.toml --record`, which gave SIGNOFF PASS in both modes at every
 corner, and every project check, all of which passed. The run took
-4 hours 13 minutes at 8 threads (`runs/release.rst`). `signoff run signoff/irc_node.toml
---release` has not yet been run on this database. `signoff/pending` is empty.
+4 hours 13 minutes at 8 threads (`runs/release.rst`). A second such build of the
+same commit gave the same figures, and `signoff run signoff/irc_node.toml
+--release` on its database gave SIGNOFF PASS (29 passed, nothing pending).
+`signoff/pending` is empty.
+
+**Release 1.1** (power recovery) is in progress and not signed off. Its aim is
+full-load standard-cell power at most 16.66 mW (10% below 1.0.1's 18.515 mW)
+on the same footprint and timing. The analysis of the 1.0.1 layout and the
+trials are in `runs/power-recovery.rst`. Three changes are committed: the
+clock tree has no dummy loads, each clock gate (ICGx5) drives its leaf buffers
+without the BUFx16f root that the tree builder put below it, and the leaf
+buffers are sized for their load. The projection lanes keep their residual
+operand for the whole element (RTL, reviewed). On estimates before routing,
+the clock changes take 2.04 mW (11.5%) off the clock-tree database of 1.0.1
+and lower the mean insertion at SS from 312.3 to 301.5 ps, and the operand
+order takes 0.19 mW off the placed netlist. The routed database of 1.1, its
+sign-off and its power reports do not exist yet, so the README's targets
+table still gives release 1.0.1.
 
 Since release 1.0 (commit df2b6c7) the layout, RTL, constraints (but for one
 comment) and sign-off configuration are unchanged, and the rebuilt database gives the same
@@ -99,6 +115,11 @@ that `make signoff` builds. Open or weak:
 - Three leaf buffers of the covariance sum clock are one threshold voltage
   slower than the tree built them, a small deliberate capture delay that the
   threshold-voltage stage and sign-off check (`runs/sixth-pass.rst`).
+- Release 1.1: the committed clock-tree and operand-order changes have not
+  been routed or signed off; the power target (16.66 mW), the sign-off power
+  goal (32.8 mW) and every 1.0.1 limit are open for them until the build
+  from an empty folder is run (`runs/power-recovery.rst`). The mutants and
+  coverage of the changed RTL have not been run either.
 - Mutant survivors are listed in `runs/mutants.rst`; SRAM timing and power
   rest on typical-only views; no chip-level placement has used the
   integration notes yet.
@@ -142,6 +163,9 @@ Verilog 13, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scrip
 | `make check-hop-agreement`, `make check-hop-agreement-bad` | the views must read every hop at least as harsh as the flat netlists and at most 20 ps harsher; the bad target shows the nominal models failing it |
 | `make chain-window`, `make chain-window-bad` | the `chain_in` window at SS, TT and FF on the final database: the leads derived from the built tree against the constraints', and setup and hold; the bad target shows it failing on leads kinder than the derived ones |
 | `make power-ratios`, `make power-ratios-bad` | the three power workloads on the final netlist, their reports at TT and the two ratios, then full load at SS with 3 mW a SRAM; `POWER_EXCERPTS=runs/power` rewrites the committed excerpts |
+| `make power-breakdown` | after `make power-ratios`: the full-load run's power of every cell, summed by unit, class, clock gate and register bank, with held clock edges and multiplier operand toggles |
+| `make power-estimate ESTIMATE_DB=...` | the same on a placed or clock-tree database with placement estimates, to judge a change before routing |
+| `make booth-extremes`, `make booth-extremes-bad` | the projection multiplier at coefficients -2048 and 2047 for every residual, and the check failing with the negate input cut |
 | `make picture` | the layout picture `runs/routed.png` from the final database |
 | `tb/run_local.sh [run]` | the bench runs locally with Verilator |
 | `python3 model/generate_cases.py` | regenerates the bench cases from the model |
