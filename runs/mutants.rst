@@ -119,3 +119,14 @@ stuck at 1 (``chain_unit.sv:189``), the whitening lane 3 sum gate
 (``proj_unit.sv:421``) and the covariance lane 1 operand gate, now at
 ``cov_unit.sv:359``, one line lower after the changes after freeze. The ``fresh`` mutant is not among this draw's
 survivors. The monitor was not run by hand again on these five.
+
+RTL of release 1.1
+------------------
+
+With the projection operand order (commit 052bbe7), the CI run at commit
+3fc8881 (``signoff run --only lock,design,bench,coverage,mutants``) caught 27
+of 30 and 18 of 20 again (90% each), with coverage 3 of 3. The same five
+survive, the projection lane 1 product gate now at ``proj_unit.sv:422``, one
+line lower for the longer comment on the operand order. The monitor was not
+run by hand on them again; the CI's ``gate_rules`` step runs the bench with it
+bound in and passed.

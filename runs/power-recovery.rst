@@ -548,9 +548,13 @@ routed 1.0.1 figure in proportion, the clock changes alone would give about
 Not done
 --------
 
-- Release 1.1 has not been built. The changes are committed, and the flow has
-  run with them from the 1.0.1 placement through the clock tree and the global
-  route only (trials r10 and r11). Routing, the ECO, sign-off, the views, the
-  hop checks and the power reports of the routed database are still to run,
-  and the 16.66 mW and 32.8 mW targets are open until then.
+- Release 1.1 has not been built to the end. ``make signoff THREADS=8`` was
+  started at commit d79efef in a clean clone with an empty build folder at
+  19:03; at the global route its repairs left 75,773 cells, setup -71.4 ps
+  (TNS -1,148.3) and hold -36.7 ps at FF, against 77,283 cells, -44.4 ps
+  (-759.6) and -20.4 ps at the same point of 1.0.1, with a mean insertion at
+  SS of 300.0 ps against 312.3. Routing, the ECO, sign-off, the views, the hop
+  checks and the power reports of the routed database had not run when this
+  record was written, and the 16.66 mW and 32.8 mW targets are open until
+  they do.
 - FOLD values other than 8 are not built or run (design review P1).

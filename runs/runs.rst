@@ -434,3 +434,13 @@ run give sign-off's own figures, with extracted wires.
      -
      - 75,800
      - 11,176
+   * - `Power recovery <power-recovery.rst>`_, release 1.1 build
+     - 052bbe7
+     - ``make signoff`` at d79efef from an empty folder: global route and its repairs
+     - -71.4
+     - -1,148.3
+     - -36.7
+     - 0
+     -
+     - 75,773
+     - 11,178

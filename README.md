@@ -92,7 +92,7 @@ reports of that run.
 | Timing views | no arc kinder than the block's derated timing | every port arc of the early and late Liberty at SS, TT and FF equal to the block's derated timing (within 0.01 ps), 88 items | `make check-views` |
 | Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +13.3 ps at FF, +50.0 at TT, +115.8 at SS; setup +354.8 ps at SS with 300 ps of wire; with the next node's pin alone, reported only: hold -0.3 ps at FF | `make check-hop-flat` |
 | Chain hop on the views | met as flat, never kinder than flat | hold +8.4 ps at FF, 0.8 to 15.3 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
-| CI time | about 20 minutes | 9.7 minutes (580 s), 9 of 9 steps passing, in a clean clone with an empty HOME and nothing else running | `.ci/run` on af32a84 |
+| CI time | about 20 minutes | 9.7 minutes (584 s), 11 of 11 steps passing, in a clean clone with an empty HOME, beside a detailed route at 8 threads | `.ci/run` on 3fc8881 |
 | Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open | sign-off, `--record` |
 
 The power figures rest on typical-only SRAM views and are estimates for the
