@@ -553,8 +553,13 @@ Not done
   19:03; at the global route its repairs left 75,773 cells, setup -71.4 ps
   (TNS -1,148.3) and hold -36.7 ps at FF, against 77,283 cells, -44.4 ps
   (-759.6) and -20.4 ps at the same point of 1.0.1, with a mean insertion at
-  SS of 300.0 ps against 312.3. Routing, the ECO, sign-off, the views, the hop
-  checks and the power reports of the routed database had not run when this
-  record was written, and the 16.66 mW and 32.8 mW targets are open until
-  they do.
+  SS of 300.0 ps against 312.3. The detailed route ended with 0 violations.
+  The ECO stage's repairs on the extracted wires left setup +5.4 ps and hold
+  -3.1 ps at FF (75,978 cells), and its ``chain_in`` balance ended at 8.1 ps
+  of setup at SS and -3.1 ps of hold at FF, short of the 10 ps and 0 ps that
+  the window check wants, before the ECO's own route and the
+  threshold-voltage stage. The constraints' ``chain_in`` leads are still those
+  derived from the 1.0.1 tree. Sign-off, the views, the hop checks and the
+  power reports of the routed database had not run when this record was
+  written, and the 16.66 mW and 32.8 mW targets are open until they do.
 - FOLD values other than 8 are not built or run (design review P1).

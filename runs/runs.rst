@@ -444,3 +444,13 @@ run give sign-off's own figures, with extracted wires.
      -
      - 75,773
      - 11,178
+   * - `Power recovery <power-recovery.rst>`_, release 1.1 build
+     - 052bbe7
+     - detailed route (0 violations); ECO stage repairs on the extracted wires, before its route; ``chain_in`` SS setup 8.1 ps, FF hold -3.1 ps
+     - 5.4
+     - 0
+     - -3.1
+     -
+     - 0
+     - 75,978
+     - 11,194
