@@ -114,7 +114,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha
 
 # CLOCK TREE
 # The chain_in minimum delays enter from here on: placement repairs setup alone
-CTS_VARS = CTS_ROOT_BUFFER CLOCK_GATE_CELL CLOCK_LEAF_CELLS CLOCK_LEAF_SLEW CTS_BUFFERS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CHAIN_OUT_REGISTERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
+CTS_VARS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CHAIN_OUT_REGISTERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
   CHAIN_OUT_SETUP_MARGIN PORT_SKEW_TARGET CLOCK_DELAY_CELLS CTS_HOLD_MARGIN DONT_USE_CELLS
 export $(CTS_VARS)
 $(STAMP_DIR)/cts.sha: $(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
@@ -202,9 +202,15 @@ CHECK_DB ?= $(BUILD_DIR)/4_2_scan.odb
 check-floorplan: | $(CHECK_DB)
 	$(ODB_PYTHON) flow/check_floorplan.py $(CHECK_DB) flow/config.mk
 
-# The same check against settings with wrong targets must fail
+# The same check must fail against settings with wrong targets, and on a copy of the database with a supply
+# stripe and a signal wire on layers that the settings do not give them
 check-floorplan-bad: | $(CHECK_DB)
 	! $(ODB_PYTHON) flow/check_floorplan.py $(CHECK_DB) tests/cases/floorplan_bad_config.mk
+	$(ODB_PYTHON) tests/cases/floorplan_bad_wiring.py $(CHECK_DB) $(BUILD_DIR)/floorplan_bad_wiring.odb
+	! $(ODB_PYTHON) flow/check_floorplan.py $(BUILD_DIR)/floorplan_bad_wiring.odb flow/config.mk > $(LOG_DIR)/floorplan_bad_wiring.log
+	grep -q '^FAIL  signal wiring only on M1 to M7 .*stray M8' $(LOG_DIR)/floorplan_bad_wiring.log
+	grep -q '^FAIL  supply grid on .*M6' $(LOG_DIR)/floorplan_bad_wiring.log
+	@grep '^FAIL' $(LOG_DIR)/floorplan_bad_wiring.log
 
 # Synthesis through global placement and scan, then the constraints of both modes, supplies, macros and floorplan
 ci-flow: $(BUILD_DIR)/4_2_scan.odb
@@ -382,6 +388,7 @@ SIGNOFF_CHECKS = \
   "checks/scan_shift/run.sh $(BUILD_DIR)/6_final.v" \
   "$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/slvt_share.py $(BUILD_DIR)/6_final.odb" \
   "$(OPENROAD) -no_splash -exit -threads $(THREADS) -python checks/utilization.py $(BUILD_DIR)/6_final.odb --max 70" \
+  "$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/6_final.odb" \
   "$(MAKE) --no-print-directory chain-window" \
   "$(MAKE) --no-print-directory check-views" \
   "$(MAKE) --no-print-directory check-hop" \

@@ -484,8 +484,14 @@ the west and east pin groups.
      - north
      - in the channels between the SRAMs
 
-Signals use M1 to M7; the power grid uses M1 and M2 rails and a mesh on M8 and
-M9, whose M9 straps are the block's supply pins.
+Signals use M1 to M7. The power grid has M1 and M2 rails under every row, a
+mesh on M8 and M9 whose M9 straps are the block's supply pins, and M5 straps
+that join the rails and the SRAMs' M4 bars to the mesh (0.12 um wide, a VDD
+and VSS pair every 10.8 um over the core and every 5.4 um over each SRAM).
+The M5 straps depart from the requirements, which give power M8 and M9 alone.
+M8 runs along the rails, so a rail that lies under an M8 strap of the other
+supply can reach M9 only through a layer below M8, and we keep them until the
+mesh is drawn again.
 
 Clocking and budgets
 --------------------

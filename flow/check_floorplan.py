@@ -2,6 +2,7 @@ import fnmatch
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 database, settings_file = sys.argv[1:3]
@@ -22,7 +23,7 @@ for line in text.splitlines():
     if match:
         settings[match.group(1)] = match.group(2).split("#")[0].strip()
 needed = ["CORE_UTILIZATION", "CORE_ASPECT", "MACRO_HALO", "MACRO_PIN_CHANNEL", "MACRO_ORIENTATIONS",
-          "PIN_SIDES", "SIGNAL_LAYERS", "POWER_LAYERS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+          "PIN_SIDES", "SIGNAL_LAYERS", "RAIL_LAYERS", "STRAP_LAYERS", "POWER_LAYERS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
           "SCAN_CORE_CHAINS", "SCAN_CORE_CLOCK", "SCAN_RING_CLOCK"]
 missing = [name for name in needed if name not in settings]
 if missing:
@@ -160,14 +161,25 @@ check(routing <= set(signal_layers),
       f"router set to {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, within the signal layers")
 stray = set()
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    wire = net.getWire()
-    if wire is not None:
-        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-            stray.add(shape.getTechLayer().getName())
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            stray.add(decoder.getLayer().getName())
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            stray.update({via.getBottomLayer().getName(), via.getTopLayer().getName()})
+        opcode = decoder.next()
+routed = len(stray)
 stray -= set(signal_layers)
-check(not stray, f"signal wiring only on {signal_layers[0]} to {signal_layers[-1]}")
+check(not stray, f"signal wiring only on {signal_layers[0]} to {signal_layers[-1]} "
+      f"({routed} layers routed{', stray ' + ' '.join(sorted(stray)) if stray else ''})")
+
+# POWER GRID
 grid_layers = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
@@ -175,7 +187,8 @@ for net in block.getNets():
             for shape in swire.getWires():
                 if not shape.isVia():
                     grid_layers.add(shape.getTechLayer().getName())
-check(set(power_layers) <= grid_layers, f"supply mesh on {power_layers} (grid layers {sorted(grid_layers)})")
+stated = set(settings["RAIL_LAYERS"].split() + settings["STRAP_LAYERS"].split()) | set(power_layers)
+check(grid_layers == stated, f"supply grid on {sorted(stated)} (grid layers {sorted(grid_layers)})")
 
 # SCAN CHAINS
 scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]

@@ -51,6 +51,10 @@ PIN_LAYER_VERTICAL   = M5
 PIN_SIDES        = west:chain_in_*,bcast_in_* east:chain_out_*,bcast_out_*,cov_*,clk south:ant_*,rec_* \
                    north:ring_*,rst_n,scan_*
 SIGNAL_LAYERS    = M1 M2 M3 M4 M5 M6 M7
+# The supply grid: rails, the upright straps that join them to the mesh, and the mesh. M8 runs along the
+# rails, so a rail under a strap of the other supply reaches M9 only through a layer below M8.
+RAIL_LAYERS      = M1 M2
+STRAP_LAYERS     = M5
 POWER_LAYERS     = M8 M9
 
 # PLACEMENT
@@ -67,11 +71,6 @@ SETUP_SLACK_MARGIN = 0
 # SLVT clock buffers and clock gates clustered 16 to a group within 60 um cut the mean insertion at SS from
 # about 510 to 350 ps in the flow's estimate, which the chain_in hold window needs
 CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_SL
-# Clock gates that drive their own leaf buffers, the leaves' sizes, smallest first, and their loads' clock slew
-# at the slow corner on placement estimates (the ECO holds register clock pins under CLOCK_SLEW_TARGET)
-CLOCK_GATE_CELL  = ICGx5_ASAP7_75t_SL
-CLOCK_LEAF_CELLS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-CLOCK_LEAF_SLEW  = 45
 CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_GATE_CLUSTER_SIZE = 16
 CTS_GATE_CLUSTER_DIAMETER = 60

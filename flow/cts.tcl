@@ -6,8 +6,6 @@ load_design $build_dir/4_place.odb
 # builder does not over-buffer. The tree builder takes the clock gates as macro sinks. Their own subtrees
 # are left out of the top tree's balance, since balancing against them added chains of up to 15 delay
 # buffers ahead of every ungated register.
-# The tree builder's dummy loads for balance are left out: at full load they and the load that they add to the
-# tree drew 0.51 mW, and the mean insertion at SS came out 4 ps lower without them.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -16,8 +14,7 @@ clock_tree_synthesis \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -no_insertion_delay \
-  -repair_clock_nets \
-  -dont_use_dummy_load
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # ROOT BUFFER AT THE CLOCK PIN
@@ -102,112 +99,6 @@ while {[llength $leaf_nets]} {
   incr removed
 }
 puts "CTS_REPORT chain_out branches: $count registers on two buffers, $removed idle tree buffers removed"
-
-# CLOCK GATE SUBTREES
-# The tree builder puts a root buffer of the clock root's size, BUFx16f, below every clock gate, ahead of the
-# gate's leaf buffers. Where that root drives leaf buffers alone, the gate drives them itself in a larger size,
-# CLOCK_GATE_CELL, and the root goes: one BUFx16f less below each such gate, which at full load drew 0.54 mW
-# in all, and a stage less, which lowers the mean insertion that the chain_in window pays for.
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-set roots_removed 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach term [$gated_net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend loads $term
-    }
-  }
-  set net_root [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match BUF* [[$net_root getMaster] getName]]} {
-    continue
-  }
-  set root_output [[$net_root findITerm Y] getNet]
-  set leaves {}
-  set leaf_buffers 1
-  foreach term [$root_output getITerms] {
-    if {[$term isInputSignal]} {
-      lappend leaves $term
-      set leaf_buffers [expr {$leaf_buffers && [string match BUF* [[[$term getInst] getMaster] getName]]}]
-    }
-  }
-  if {!$leaf_buffers} {
-    continue
-  }
-  foreach term $leaves {
-    $term disconnect
-    $term connect $gated_net
-  }
-  odb::dbInst_destroy $net_root
-  odb::dbNet_destroy $root_output
-  $gate swapMaster $gate_master
-  incr roots_removed
-}
-puts "CTS_REPORT clock gates: $roots_removed drive their leaf buffers as $::env(CLOCK_GATE_CELL), their root buffers removed"
-
-# LEAF BUFFER SIZES
-# Driven straight from a gate, a leaf buffer is BUFx16f only because the tree builder gave it the root's size.
-# Every leaf below a gate starts at the smallest of CLOCK_LEAF_CELLS, and in rounds with the wires estimated
-# again, a leaf whose loads see more clock slew at the slow corner than CLOCK_LEAF_SLEW, or than they saw from
-# the BUFx16f, goes one size up; past the largest it gets its built size back. Smaller leaves load the gate
-# less, so the mean insertion does not rise.
-proc leaf_slew {leaf} {
-  set slew 0.0
-  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$term isInputSignal]} {
-      set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
-    }
-  }
-  return $slew
-}
-
-set leaf_masters [lmap name $::env(CLOCK_LEAF_CELLS) {[ord::get_db] findMaster $name}]
-set leaf_means_before [lmap corner $corners {mean_clock_arrival clk $corner}]
-set built_leaves {}
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
-    continue
-  }
-  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
-    set leaf [$term getInst]
-    if {[$term isInputSignal] && [string match BUF* [[$leaf getMaster] getName]] && [[$leaf findITerm Y] getNet] ne "NULL"} {
-      dict set built_leaves $leaf [list [$leaf getMaster] [leaf_slew $leaf]]
-    }
-  }
-}
-dict for {leaf built} $built_leaves {
-  $leaf swapMaster [lindex $leaf_masters 0]
-}
-set leaf_rounds 0
-set stepped 1
-while {$stepped && $leaf_rounds < 8} {
-  incr leaf_rounds
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set stepped 0
-  dict for {leaf built} $built_leaves {
-    lassign $built built_master built_slew
-    if {[$leaf getMaster] eq $built_master || [leaf_slew $leaf] <= max($::env(CLOCK_LEAF_SLEW), $built_slew)} {
-      continue
-    }
-    set index [lsearch -exact $leaf_masters [$leaf getMaster]]
-    $leaf swapMaster [expr {$index + 1 < [llength $leaf_masters] ? [lindex $leaf_masters [expr {$index + 1}]] : $built_master}]
-    incr stepped
-  }
-}
-estimate_parasitics -placement
-set sizes {}
-dict for {leaf built} $built_leaves {
-  dict incr sizes [[$leaf getMaster] getName]
-}
-puts [format "CTS_REPORT leaf buffers below the gates: %s after %d rounds; mean insertion %s ps before, %s ps after" \
-  [join [lmap {name count} $sizes {format "%d %s" $count $name}] ", "] $leaf_rounds \
-  [join [lmap time $leaf_means_before {format %.1f $time}] /] \
-  [join [lmap corner $corners {format %.1f [mean_clock_arrival clk $corner]}] /]]
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again with the tree's mean arrival

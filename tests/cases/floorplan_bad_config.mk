@@ -7,6 +7,8 @@ MACRO_ORIENTATIONS = R0
 PIN_SIDES          = east:chain_in_*,bcast_in_* east:chain_out_*,bcast_out_*,cov_*,clk south:ant_*,rec_* \
                      north:ring_*,rst_n,scan_*
 SIGNAL_LAYERS      = M1 M2 M3 M4 M5 M6 M7
+RAIL_LAYERS        = M1 M2
+STRAP_LAYERS       = M5
 POWER_LAYERS       = M8 M9
 MIN_ROUTING_LAYER  = M2
 MAX_ROUTING_LAYER  = M7
