@@ -180,12 +180,13 @@ check(not stray, f"signal wiring only on {signal_layers[0]} to {signal_layers[-1
       f"({routed} layers routed{', stray ' + ' '.join(sorted(stray)) if stray else ''})")
 
 # POWER GRID
+# DRCFILL shapes are the minimum-area pads of the grid's via stacks
 grid_layers = set()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         for swire in net.getSWires():
             for shape in swire.getWires():
-                if not shape.isVia():
+                if not shape.isVia() and shape.getWireShapeType() != "DRCFILL":
                     grid_layers.add(shape.getTechLayer().getName())
 stated = set(settings["RAIL_LAYERS"].split() + settings["STRAP_LAYERS"].split()) | set(power_layers)
 check(grid_layers == stated, f"supply grid on {sorted(stated)} (grid layers {sorted(grid_layers)})")
