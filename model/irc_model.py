@@ -26,6 +26,7 @@ ELEMENT_LATENCY = 48
 CHAIN_LATENCY = 4
 BCAST_LATENCY = 3
 SLOT_LEAD = 64
+FACTOR_HOLD = SLOT_LEAD + FOLD + 4
 READOUT_DELAY = 24
 HOP_DELAY = 3
 RESET_OPEN = 4
@@ -90,6 +91,10 @@ CROSSING_MARGIN = 300
 CROSSING_SPACING = 30
 STATUS_QUIET = 100
 FAC_GUARD = 64
+# A factor write is decided when its fourth beat comes this many cycles after the window of an
+# element that read the same bank and subband: FAC reads come FOLD + 10 and FOLD + 11 cycles
+# after the window, the first FAC write 3 cycles after the fourth beat
+FAC_READ_CLEAR = FOLD + 9
 RING_RESET_GUARD = 10
 POINTER_GUARD = 2
 
@@ -629,7 +634,7 @@ class CoreNode:
             if len(body['beats']) == 4:
                 if not body['refused']:
                     key = (body['slot'] % 2, body['first'] + body['done'])
-                    if cycle - self.fac_read.get(key, -FAC_GUARD) < FAC_GUARD:
+                    if cycle - self.fac_read.get(key, -FAC_READ_CLEAR) < FAC_READ_CLEAR:
                         raise AmbiguousCase('%s: factor write close to a whitening read' % self.name)
                     self.fac[key] = unpack_factor(body['beats'])
                     self.fac_write[key] = cycle
@@ -675,7 +680,7 @@ class CoreNode:
         if last_slot_frame is None:
             return False
         announced, header_cycle = last_slot_frame
-        return slot % 2 == announced % 2 or cycle - header_cycle < SLOT_LEAD
+        return slot % 2 == announced % 2 or cycle - header_cycle < FACTOR_HOLD
 
     # element streams
 

@@ -92,13 +92,14 @@ module bcast_unit
   // Parser registers change only around beats. The gate opens for a beat and the cycle behind it, which
   // also covers a gap in a frame, then for the rest of the factor writes, an abort pulse and the count
   // after a SLOT frame.
-  logic [6:0] slot_age;           // header cycles since the last SLOT header, held at 64
+  logic [6:0] slot_age;           // header cycles since the last SLOT header
+  logic       slot_recent;        // slot_age below FACTOR_HOLD
   logic       write_wait;
   logic       write_word0;
   logic       parser_active;
   logic       parser_clk;
 
-  assign parser_active = beat_valid | delay_valid | frame_abort | write_wait | write_word0 | !slot_age[6];
+  assign parser_active = beat_valid | delay_valid | frame_abort | write_wait | write_word0 | slot_recent;
 
   clock_gate u_parser_gate (
     .clk         (clk),
@@ -150,6 +151,12 @@ module bcast_unit
   end
 
   // LAST SLOT FRAME
+  // Both banks stay refused for FACTOR_HOLD header cycles after a SLOT header. The slot that runs
+  // until the announced start may have an element in the start's last cycle, and it reads FAC in
+  // cycles FOLD + 10 and FOLD + 11 of its window. A frame's first FAC write comes 7 cycles after
+  // its header at the earliest, so at the head the write follows that read with no cycle to spare.
+  localparam int FACTOR_HOLD = SLOT_LEAD + FOLD + 4;
+
   logic       slot_known;
   logic       slot_parity;
   logic       refuse;
@@ -158,17 +165,20 @@ module bcast_unit
     if (!reset_n) begin
       slot_known <= 1'b0;
       slot_parity <= 1'b0;
-      slot_age <= 7'd64;
+      slot_recent <= 1'b0;
+      slot_age <= 7'd0;
     end else if (header && is_slot) begin
       slot_known <= 1'b1;
       slot_parity <= header_slot[0];
+      slot_recent <= 1'b1;
       slot_age <= 7'd1;
-    end else if (!slot_age[6]) begin
+    end else if (slot_recent) begin
+      slot_recent <= slot_age != 7'(FACTOR_HOLD - 1);
       slot_age <= slot_age + 7'd1;
     end
   end
 
-  assign refuse = slot_known && (header_slot[0] == slot_parity || !slot_age[6]);
+  assign refuse = slot_known && (header_slot[0] == slot_parity || slot_recent);
 
   // FRAME EVENTS
   always_ff @(posedge parser_clk) begin
