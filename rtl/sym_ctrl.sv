@@ -354,10 +354,37 @@ module sym_ctrl
   assign element_sb_size_last = take_pending ? pending_config.sb_size_last : active_config.sb_size_last;
 
   // PROJECTION WRITES
-  logic prj_refused;
+  // An element enters the projection 4 cycles after its port cycle and, on a miss, reads its four
+  // PRJ rows in the 4 cycles after that. A write clears both coefficient halves and takes the PRJ
+  // port, so after a slot start S it waits until port cycle S + 9. That also covers a
+  // reconstruction in cycle S itself, which is judged with the old slot's running state. The start
+  // is judged in cycle S + 1, so the count runs PRJ_SETTLE cycles from there.
+  localparam int PROJ_ENTRY = 4;
+  localparam int PRJ_ROWS = 4;
+  localparam int PRJ_SETTLE = PROJ_ENTRY + PRJ_ROWS - 1;
 
-  assign prj_write_valid = prj_valid && !active_config.enable;
+  logic [2:0] prj_settle;                     // cycles left before PRJ may be written
+  logic       prj_accepted;
+  logic       prj_waiting;                    // accepted word held until the count runs out
+  logic       prj_refused;
+
+  assign prj_accepted = prj_valid && !active_config.enable;
   assign prj_refused = prj_valid && active_config.enable;
+  assign prj_write_valid = (prj_accepted || prj_waiting) && prj_settle == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prj_settle <= 3'd0;
+      prj_waiting <= 1'b0;
+    end else begin
+      if (element_start) begin
+        prj_settle <= 3'(PRJ_SETTLE);
+      end else if (prj_settle != 3'd0) begin
+        prj_settle <= prj_settle - 3'd1;
+      end
+      prj_waiting <= (prj_accepted || prj_waiting) && !prj_write_valid;
+    end
+  end
 
   // FLAGS AND COUNTERS
   logic [8:0]  flag_events;
