@@ -100,9 +100,11 @@ head.
      - The factors of slot *f* are written into bank ``f mod 2``.
      - Refused and flagged REFUSED when ``f mod 2`` equals the parity of the
        last SLOT frame's slot, or when its header follows that SLOT header by
-       less than 64 cycles. The factors of slot *s+1* are therefore sent
-       between 64 cycles after the header of SLOT(*s*) and the header of
-       SLOT(*s+1*).
+       less than ``68 + FOLD`` cycles, 76 at ``FOLD`` 8. The factors of slot
+       *s+1* are therefore sent between 76 cycles after the header of
+       SLOT(*s*) and the header of SLOT(*s+1*). The 12 cycles past the start
+       of slot *s* let the elements of slot *s-1* read bank ``(s+1) mod 2``
+       before it is written.
 
 Every frame is contiguous, with ``bcast_in_valid`` high on every beat; a gap
 aborts it. Frames may follow each other without a gap. The rules come from the

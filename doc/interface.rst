@@ -307,8 +307,10 @@ as follows.
        before it is read.
    * - PRJ load for the next element against a ring write of PRJ
      - Cannot meet: PRJ is written only while the active configuration is
-       disabled, when no element is processed. A word that arrives while
-       enabled is refused and flagged PRJ.
+       disabled, when no element is processed. At the start *S* of a disabled
+       slot an accepted word waits until cycle ``S + 9``, when the elements
+       accepted before *S* have loaded their coefficients. A word that arrives
+       while enabled is refused and flagged PRJ.
    * - FAC factor write against a FAC read for whitening
      - The read wins. Writes wait in a two-word buffer; the body rate of one
        word each two beats keeps it from overflowing.

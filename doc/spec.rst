@@ -247,10 +247,20 @@ FACTOR frames
 A FACTOR frame for slot *f* carries factors for ``count`` subbands from
 ``first``. Let *a* be the slot of the last SLOT frame seen and *h_a* its header
 cycle. A FACTOR frame whose header the node sees in cycle *h* is refused and
-flagged REFUSED when ``f mod 2 == a mod 2`` or ``h - h_a < 64``. Since every
-node sees both headers with the same delay, every node of the chain makes the
-same decision, which is the one made at the head. The two conditions cover the
-bank of the announced slot and the bank of the slot that runs until it starts.
+flagged REFUSED when ``f mod 2 == a mod 2`` or ``h - h_a < 68 + FOLD`` (76 at
+``FOLD`` 8). Since every node sees both headers with the same delay, every node
+of the chain makes the same decision, which is the one made at the head. The
+two conditions cover the bank of the announced slot, and the bank of the slot
+that runs until it starts for as long as that slot's elements read it.
+
+The second bound is derived as follows. At the head the last element of the
+old slot has its window start at most in cycle ``h_a + 63``, and it reads its
+factor from FAC in cycles ``FOLD + 10`` and ``FOLD + 11`` of its window. An
+accepted frame writes FAC no earlier than 7 cycles after its header. A frame
+at ``h_a + 68 + FOLD`` therefore writes in the cycle after that last read, with
+no cycle of margin at the head and ``3k`` cycles at position *k*. Element 0 of
+slot *a* reads the other bank.
+
 A refused frame's body is consumed and ignored. Every SLOT frame counts for
 this rule, whether or not the node is placed. Before the first SLOT frame after
 a core reset no frame is refused. FACTOR frames are judged and stored whether or
