@@ -88,8 +88,9 @@ head.
        later, in every node at once. A pending configuration for slot *s*
        becomes active there.
      - The header enters the head at least 64 cycles before element 0 of
-       slot *s*. A second SLOT frame less than 64 cycles after the first
-       replaces it.
+       slot *s*. A second SLOT frame replaces the first in every node if its
+       header enters the head at least 47 cycles before the first slot's
+       element 0.
    * - RSMARK(*s*)
      - The first ``rec_*`` element in cycle ``h + 64`` or later is the slot's
        first reconstruction. Descriptors of older slots are dropped there.

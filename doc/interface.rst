@@ -337,8 +337,9 @@ as follows.
        sample and counts in DROP.
    * - Two processed elements within ``FOLD`` cycles
      - The later one is dropped and counted in DROP.
-   * - SLOT frame before the previous one's start cycle
-     - The later frame replaces the earlier.
+   * - SLOT frame before the previous slot's element 0
+     - The later frame replaces the earlier if the node sees its header two or
+       more cycles before that element.
    * - RSMARK and a reconstruction element of an older slot
      - Older descriptors and their samples are dropped at the first
        reconstruction element at or after the mark's cycle.

@@ -141,9 +141,13 @@ symbol 0 of slot *s*. At that element:
 - the node runs slot *s* if the active configuration is enabled, and otherwise
   is in pass-through.
 
+A reconstruction in the cycle of element 0 sees the state before the start.
+Elements accepted before the start are processed and sent, also when the node
+then goes to pass-through.
+
 A node without placement (after a core reset, before the first APPLY) ignores
-SLOT and RSMARK frames. A SLOT frame seen before the previous one's start cycle
-replaces it.
+SLOT and RSMARK frames. A SLOT frame whose header the node sees two or more
+cycles before the previous slot's element 0 replaces it.
 
 Element stream while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +156,7 @@ Each element on ``ant_*`` advances the element counter, in order through the
 symbols of the slot. An element of an RS symbol is stored in SMP; an element of
 a data symbol is processed. After the last element of the last symbol the node
 ignores ``ant_*`` until the next slot start. In pass-through the node ignores
-``ant_*`` and ``rec_*``, adds nothing, stores nothing and forwards the chain.
+``ant_*`` and ``rec_*``, stores nothing and forwards the chain.
 
 Rate rules
 ~~~~~~~~~~
@@ -167,7 +171,8 @@ Rate rules
   paired with a stored sample) less than ``FOLD`` cycles after the previous
   accepted processed element is dropped and counted in DROP. When a data
   element and a reconstruction element arrive in the same cycle, the data
-  element is taken.
+  element is taken. A data element dropped by the ``ant_*`` rule does not take
+  the cycle from a reconstruction.
 - Accepted elements are processed in the cycle they arrive: this cycle is the
   element's window start *t*.
 
@@ -222,11 +227,12 @@ each active layer of each processed element, in layer order.
   and counts one MISS.
 - A ``chain_in`` beat in any other cycle passes to ``chain_out`` 4 cycles later
   unchanged and counts one STRAY.
-- The head (position 0) treats ``chain_in`` as zero, forwards none of it and
-  counts neither.
+- The head (position 0) treats ``chain_in`` as zero, forwards none of it, in
+  pass-through too, and counts neither.
 - The tail sends only data-element beats. Its RS sums go to the covariance unit,
   and ``chain_out_valid`` stays low in those cycles.
-- In pass-through every ``chain_in`` beat passes 4 cycles later, uncounted.
+- In pass-through a node other than the head passes every ``chain_in`` beat 4
+  cycles later, uncounted.
 
 Contributions wait in a buffer of ``ceil(60 / FOLD) + 3`` elements.
 
