@@ -104,9 +104,10 @@ chain sums (after its own add and saturation) for the active layers, with zero
 for inactive layers. The sixteen entries, in this order (*q* = 0 to 15):
 
 - q0 to q3: ``s_i.re * s_i.re + s_i.im * s_i.im`` for i = 0 to 3.
-- q4 to q15: the real and imaginary parts of ``s_i * conj(s_j)`` for (i, j) =
-  (1,0), (2,0), (2,1), (3,0), (3,1), (3,2); real
-  ``s_i.re*s_j.re + s_i.im*s_j.im``, imaginary ``s_i.im*s_j.re - s_i.re*s_j.im``.
+- q4 to q15: the pairs (i, j) = (1,0), (2,0), (2,1), (3,0), (3,1), (3,2),
+  numbered p = 0 to 5. q(4 + 2p) and q(5 + 2p) are the real and imaginary parts
+  of ``s_i * conj(s_j)`` for the p-th pair, ``s_i.re*s_j.re + s_i.im*s_j.im``
+  and ``s_i.im*s_j.re - s_i.re*s_j.im``.
 
 Each exact term *e* becomes ``t = round(e, 16)``. Per subband and symbol the node
 keeps ``acc_q``: at an element marked first of its subband ``acc_q = sat(t_q,
@@ -183,9 +184,11 @@ SMP is a circular buffer of 256 samples. At the first stored element of each RS
 symbol the node makes a descriptor (slot, configuration fields, first and last RS
 symbol flags, SMP start address) in a four-entry FIFO. A symbol whose descriptor
 finds the FIFO full, or whose first element finds SMP full, is not stored at
-all; a later sample that finds SMP full is not stored. Both set flag OVERFLOW. A
-pairing or a descriptor's departure frees its room from the next cycle on. A
-symbol cut short by the start of a new slot counts as complete at that start.
+all; a later sample that finds SMP full is not stored. Every accepted element
+of a symbol that is not stored sets flag OVERFLOW, and so does every sample that
+finds SMP full. A pairing or a descriptor's departure frees its room from the
+next cycle on. A symbol cut short by the start of a new slot counts as complete
+at that start.
 
 Each element on ``rec_*`` is paired with the oldest stored sample that has not
 yet been paired, and takes its tag from that sample's descriptor (element index,
@@ -242,10 +245,11 @@ Broadcast
 ``bcast_out`` repeats ``bcast_in`` exactly 3 cycles later, in every state but
 reset. The node parses the stream into frames (format in the interface
 document): a header beat, then a body for FACTOR frames, with valid high on
-every beat. A gap inside a frame or a header without the sync pattern or with an
-unknown type aborts the frame and sets flag ABORT. The parser then ignores
-beats until ``bcast_in_valid`` has been low for one cycle; the next beat is a
-header. Frames may follow each other without a gap.
+every beat. A gap inside a frame, a header without the sync pattern and a header
+of any type but SLOT, FACTOR and RSMARK (4 and 5 included) each abort the frame
+and set flag ABORT. The parser then ignores beats until ``bcast_in_valid`` has
+been low for one cycle; the next beat is a header. Frames may follow each other
+without a gap.
 
 FACTOR frames
 ~~~~~~~~~~~~~
