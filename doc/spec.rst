@@ -281,18 +281,27 @@ only. Writing APPLY copies, in one handshake across to ``clk``:
 - the placement (position and tail), which takes effect at once, and
 - the frame and RS-mask shadows with the target slot, into the pending set.
 
+The placement must not change while elements are in flight or a readout is in
+progress.
+
 The pending set becomes active at the start of its target slot (see Slot start).
 A later APPLY replaces a pending set. Ring writes and ring resets after the
 handshake do not change it. An APPLY whose request reached the core before a
 ring reset is applied whole; otherwise it is lost. A ring write to APPLY,
 PRJ_DATA3 or CLEAR while the crossing is busy is refused and sets flag BUSY.
+Such a write changes no other register. While the core is out of reset, it
+takes a crossing write within 4 ring cycles of the edge that captures the
+write's seventh byte, and STATUS bit 20 clears within 12 ring cycles of that
+edge.
 
 PRJ is written through PRJ_ADDR and PRJ_DATA0 to PRJ_DATA3. The write of
 PRJ_DATA3 sends the word across. The core writes it only when the active
 configuration is disabled, and otherwise refuses it and sets flag PRJ.
 
 Status registers on the ring are snapshots taken by the core and carried across
-continuously. A read returns a snapshot no more than 32 ring cycles old.
+continuously. A read returns a snapshot no more than 32 ring cycles old, except
+during a core reset and the 32 ring cycles after it. While the core is in
+reset, the status registers keep the last snapshot taken before it.
 
 Covariance readout
 ------------------
@@ -342,7 +351,9 @@ A core reset alone clears the placement and the active and pending
 configuration (the node is disabled), every element in flight, SMP and
 descriptor pointers, contributions, flags and counters, and any readout. It
 keeps the contents of all SRAMs and the ring's shadows. The node rejoins after
-an APPLY at the next SLOT frame of the APPLY's target slot.
+an APPLY at the next SLOT frame of the APPLY's target slot. A crossing write
+made while the core is in reset waits and is taken once the core leaves reset.
+STATUS bit 20 stays set until then.
 
 A ring reset alone clears the shadows, any partly received packet and the ring
 side of the crossing. The core keeps running on its active and pending sets.
