@@ -214,9 +214,11 @@ the ones named below.
 A node that sees byte 0 with done clear and hop count zero is addressed: it
 forwards byte 0 as ``0x80`` and, on a read, replaces bytes 3 to 6 with the
 register's value. With done clear and a non-zero hop count it forwards the count
-less one. With done set the byte passes unchanged. The addressed node acts on the
-seventh byte; a shorter packet, an unknown command or an unknown address does
-nothing. Bytes after the seventh of a run pass unchanged and are not parsed.
+less one. With done set the byte passes unchanged. A write takes effect on the
+seventh byte. A shorter write, an unknown command and a write to an unlisted
+address change no register. A read of an unlisted address returns 0. A read
+shorter than seven bytes carries the register's bytes in the data bytes it has.
+Bytes after the seventh of a run pass unchanged and are not parsed.
 
 Registers
 ~~~~~~~~~
