@@ -104,9 +104,10 @@ chain sums (after its own add and saturation) for the active layers, with zero
 for inactive layers. The sixteen entries, in this order (*q* = 0 to 15):
 
 - q0 to q3: ``s_i.re * s_i.re + s_i.im * s_i.im`` for i = 0 to 3.
-- q4 to q15: the real and imaginary parts of ``s_i * conj(s_j)`` for (i, j) =
-  (1,0), (2,0), (2,1), (3,0), (3,1), (3,2); real
-  ``s_i.re*s_j.re + s_i.im*s_j.im``, imaginary ``s_i.im*s_j.re - s_i.re*s_j.im``.
+- q4 to q15: the pairs (i, j) = (1,0), (2,0), (2,1), (3,0), (3,1), (3,2),
+  numbered p = 0 to 5. q(4 + 2p) and q(5 + 2p) are the real and imaginary parts
+  of ``s_i * conj(s_j)`` for the p-th pair, ``s_i.re*s_j.re + s_i.im*s_j.im``
+  and ``s_i.im*s_j.re - s_i.re*s_j.im``.
 
 Each exact term *e* becomes ``t = round(e, 16)``. Per subband and symbol the node
 keeps ``acc_q``: at an element marked first of its subband ``acc_q = sat(t_q,
@@ -141,9 +142,13 @@ symbol 0 of slot *s*. At that element:
 - the node runs slot *s* if the active configuration is enabled, and otherwise
   is in pass-through.
 
+A reconstruction in the cycle of element 0 sees the state before the start.
+Elements accepted before the start are processed and sent, also when the node
+then goes to pass-through.
+
 A node without placement (after a core reset, before the first APPLY) ignores
-SLOT and RSMARK frames. A SLOT frame seen before the previous one's start cycle
-replaces it.
+SLOT and RSMARK frames. A SLOT frame whose header the node sees two or more
+cycles before the previous slot's element 0 replaces it.
 
 Element stream while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +157,7 @@ Each element on ``ant_*`` advances the element counter, in order through the
 symbols of the slot. An element of an RS symbol is stored in SMP; an element of
 a data symbol is processed. After the last element of the last symbol the node
 ignores ``ant_*`` until the next slot start. In pass-through the node ignores
-``ant_*`` and ``rec_*``, adds nothing, stores nothing and forwards the chain.
+``ant_*`` and ``rec_*``, stores nothing and forwards the chain.
 
 Rate rules
 ~~~~~~~~~~
@@ -167,7 +172,8 @@ Rate rules
   paired with a stored sample) less than ``FOLD`` cycles after the previous
   accepted processed element is dropped and counted in DROP. When a data
   element and a reconstruction element arrive in the same cycle, the data
-  element is taken.
+  element is taken. A data element dropped by the ``ant_*`` rule does not take
+  the cycle from a reconstruction.
 - Accepted elements are processed in the cycle they arrive: this cycle is the
   element's window start *t*.
 
@@ -178,9 +184,11 @@ SMP is a circular buffer of 256 samples. At the first stored element of each RS
 symbol the node makes a descriptor (slot, configuration fields, first and last RS
 symbol flags, SMP start address) in a four-entry FIFO. A symbol whose descriptor
 finds the FIFO full, or whose first element finds SMP full, is not stored at
-all; a later sample that finds SMP full is not stored. Both set flag OVERFLOW. A
-pairing or a descriptor's departure frees its room from the next cycle on. A
-symbol cut short by the start of a new slot counts as complete at that start.
+all; a later sample that finds SMP full is not stored. Every accepted element
+of a symbol that is not stored sets flag OVERFLOW, and so does every sample that
+finds SMP full. A pairing or a descriptor's departure frees its room from the
+next cycle on. A symbol cut short by the start of a new slot counts as complete
+at that start.
 
 Each element on ``rec_*`` is paired with the oldest stored sample that has not
 yet been paired, and takes its tag from that sample's descriptor (element index,
@@ -222,11 +230,12 @@ each active layer of each processed element, in layer order.
   and counts one MISS.
 - A ``chain_in`` beat in any other cycle passes to ``chain_out`` 4 cycles later
   unchanged and counts one STRAY.
-- The head (position 0) treats ``chain_in`` as zero, forwards none of it and
-  counts neither.
+- The head (position 0) treats ``chain_in`` as zero, forwards none of it, in
+  pass-through too, and counts neither.
 - The tail sends only data-element beats. Its RS sums go to the covariance unit,
   and ``chain_out_valid`` stays low in those cycles.
-- In pass-through every ``chain_in`` beat passes 4 cycles later, uncounted.
+- In pass-through a node other than the head passes every ``chain_in`` beat 4
+  cycles later, uncounted.
 
 Contributions wait in a buffer of ``ceil(60 / FOLD) + 3`` elements.
 
@@ -236,10 +245,11 @@ Broadcast
 ``bcast_out`` repeats ``bcast_in`` exactly 3 cycles later, in every state but
 reset. The node parses the stream into frames (format in the interface
 document): a header beat, then a body for FACTOR frames, with valid high on
-every beat. A gap inside a frame or a header without the sync pattern or with an
-unknown type aborts the frame and sets flag ABORT. The parser then ignores
-beats until ``bcast_in_valid`` has been low for one cycle; the next beat is a
-header. Frames may follow each other without a gap.
+every beat. A gap inside a frame, a header without the sync pattern and a header
+of any type but SLOT, FACTOR and RSMARK (4 and 5 included) each abort the frame
+and set flag ABORT. The parser then ignores beats until ``bcast_in_valid`` has
+been low for one cycle; the next beat is a header. Frames may follow each other
+without a gap.
 
 FACTOR frames
 ~~~~~~~~~~~~~
@@ -281,18 +291,27 @@ only. Writing APPLY copies, in one handshake across to ``clk``:
 - the placement (position and tail), which takes effect at once, and
 - the frame and RS-mask shadows with the target slot, into the pending set.
 
+The placement must not change while elements are in flight or a readout is in
+progress.
+
 The pending set becomes active at the start of its target slot (see Slot start).
 A later APPLY replaces a pending set. Ring writes and ring resets after the
 handshake do not change it. An APPLY whose request reached the core before a
 ring reset is applied whole; otherwise it is lost. A ring write to APPLY,
 PRJ_DATA3 or CLEAR while the crossing is busy is refused and sets flag BUSY.
+Such a write changes no other register. While the core is out of reset, it
+takes a crossing write within 4 ring cycles of the edge that captures the
+write's seventh byte, and STATUS bit 20 clears within 12 ring cycles of that
+edge.
 
 PRJ is written through PRJ_ADDR and PRJ_DATA0 to PRJ_DATA3. The write of
 PRJ_DATA3 sends the word across. The core writes it only when the active
 configuration is disabled, and otherwise refuses it and sets flag PRJ.
 
 Status registers on the ring are snapshots taken by the core and carried across
-continuously. A read returns a snapshot no more than 32 ring cycles old.
+continuously. A read returns a snapshot no more than 32 ring cycles old, except
+during a core reset and the 32 ring cycles after it. While the core is in
+reset, the status registers keep the last snapshot taken before it.
 
 Covariance readout
 ------------------
@@ -342,7 +361,9 @@ A core reset alone clears the placement and the active and pending
 configuration (the node is disabled), every element in flight, SMP and
 descriptor pointers, contributions, flags and counters, and any readout. It
 keeps the contents of all SRAMs and the ring's shadows. The node rejoins after
-an APPLY at the next SLOT frame of the APPLY's target slot.
+an APPLY at the next SLOT frame of the APPLY's target slot. A crossing write
+made while the core is in reset waits and is taken once the core leaves reset.
+STATUS bit 20 stays set until then.
 
 A ring reset alone clears the shadows, any partly received packet and the ring
 side of the crossing. The core keeps running on its active and pending sets.
