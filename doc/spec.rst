@@ -291,24 +291,37 @@ The tail reads out a slot's covariance once its last RS symbol's last subband is
 written back. The header is first presented in cycle ``T + 24``, where *T* is the
 tail's chain cycle of the last active layer of that element. Then come eight
 data beats for each subband in order, and one status beat. Each beat after the
-first is presented in the cycle after the previous one is taken. A readout that
-becomes due while another is still in progress waits, and its header is
-presented in the cycle after the other's status beat is taken. A newer due
-readout replaces a waiting one.
+first is presented in the cycle after the previous one is taken.
 
-A readout is due in the cycle its header would first be presented, ``T + 24``,
-and is in progress from then until its status beat is taken. If
-the tail sees an RS element marked last of its subband while a readout is in
-progress, the readout is overrun in cycle ``T' + 1``, with *T'* that element's
-last chain cycle. Every data beat first presented in that cycle or later
-carries zero data, the status beat reports the readout incomplete, and flag
-OVERRUN is set. The beat on the port at that moment is not changed or withdrawn.
-Covariance write-backs always win the SRAM port over the readout. A
-waiting readout that is overrun sends all its data beats as zero and reports
-incomplete. An overrun while the status beat is on the port leaves that beat
-unchanged and sets OVERRUN. An element in the cycle the status beat is taken
-does not overrun it. After a core reset the covariance sums are undefined until
-the first element of a subband starts them again.
+A readout is due in cycle ``T + 24``. It is kept from its last write-back until
+it is due, also when a later write-back comes in between, so readouts become due
+in the order of their last write-backs. A readout that becomes due while another
+is in progress waits, and its header is presented in the cycle after the other's
+status beat is taken. A newer due readout replaces a waiting one, which is not
+sent. A readout is in progress from its due cycle until its status beat is
+taken. The elements of two write-backs are at least ``2 * FOLD`` cycles apart,
+because eleven pairings and the processing window lie between them, so at most
+two readouts are kept before they are due.
+
+A later slot's first write-back replaces the sums that a readout still has to
+send, so the overrun rule covers the whole life of a readout. From its last
+write-back until its status beat is taken, a readout is overrun by every
+write-back, judged in that element's last chain cycle *T'*, except one in the
+cycle in which the status beat is taken. This holds for a readout that is not
+yet due, one that waits and one in progress. The readout is overrun in cycle
+``T' + 1``:
+
+- Every data beat first presented in that cycle or later carries zero data.
+- The status beat reports the readout incomplete.
+- Flag OVERRUN is set.
+
+The beat on the port at that moment is not changed or withdrawn, so an overrun
+while the status beat is on the port leaves that beat unchanged and only sets
+OVERRUN. A readout overrun before its header is presented still sends its
+header, then all its data beats as zero and a status beat that reports it
+incomplete. Covariance write-backs always win the SRAM port over the readout.
+After a core reset the covariance sums are undefined until the first element of
+a subband starts them again.
 
 Resets
 ------

@@ -530,14 +530,15 @@ class CoreNode:
             self.accumulator = [saturate(a + t, COV_WIDTH) for a, t in zip(self.accumulator, terms)]
         if not record['sb_last']:
             return
-        for readout in (self.readout_current, self.readout_waiting):
-            if readout is not None and readout.overrun is None:
-                if readout is self.readout_waiting:
-                    raise AmbiguousCase('%s: waiting readout overrun' % self.name)
-                if readout.index == readout.beat_count() - 1:
+        # every readout from its last write-back until its status beat is taken
+        live = [r for r in [self.readout_current, self.readout_waiting] + self.readout_scheduled if r is not None]
+        for readout in live:
+            if readout.overrun is None:
+                if readout is self.readout_current and readout.index == readout.beat_count() - 1:
                     raise AmbiguousCase('%s: overrun while the status beat is presented' % self.name)
                 readout.overrun = cycle + 1
-                self._flag(FLAG_OVERRUN)
+        if live:
+            self._flag(FLAG_OVERRUN)
         subband = record['subband']
         if record['cov_first']:
             self.cov_memory[subband] = list(self.accumulator)

@@ -31,7 +31,8 @@ module cov_unit
   localparam int ENTRY_WIDTH = PRODUCT_WIDTH + 1;
   localparam int TICKS = FOLD + 4;
   localparam logic [ENTRY_WIDTH-1:0] ROUND_HALF = ENTRY_WIDTH'(1) << (COV_SHIFT - 1);
-  localparam logic [31:0] COUNTDOWN_START = 32'(READOUT_DELAY - 2);
+  localparam logic [31:0] DUE_DELAY = 32'(READOUT_DELAY - 1);
+  localparam int PENDING = 2;
 
   // SCHEDULE
   // Entry q is the sum of the products at positions 2q and 2q + 1. Multiplier m takes
@@ -177,7 +178,7 @@ module cov_unit
   logic unit_clock;
   logic [3:0] start;                     // start[t] high t + 1 cycles after an element's first beat
   logic [TICKS-1:0] tick;                // tick[t] high t + 5 cycles after the first beat
-  logic countdown_active;
+  logic [PENDING-1:0] pending_valid;     // filled from entry 0
   logic waiting_valid;
   logic fresh;
   logic writeback_capture;               // COV1 old word registered, COV0 old word read
@@ -186,7 +187,7 @@ module cov_unit
   logic writeback_last;                  // COV0 written
   logic busy;
 
-  assign busy = (|start) | (|tick) | writeback_high | writeback_low | writeback_last | countdown_active | cov_valid | waiting_valid | fresh | overrun;
+  assign busy = (|start) | (|tick) | writeback_high | writeback_low | writeback_last | pending_valid[0] | cov_valid | waiting_valid | fresh | overrun;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -586,37 +587,98 @@ module cov_unit
   localparam logic [1:0] BEAT_STATUS = 2'd2;
 
   logic final_beat;
-  logic [4:0] countdown;
-  logic [7:0] due_slot;
-  logic [6:0] due_count;
+  logic [4:0] cycle_count;
+  logic [4:0] pending_due [PENDING];
+  logic [7:0] pending_slot [PENDING];
+  logic [6:0] pending_count [PENDING];
+  logic [PENDING-1:0] pending_overrun;
+  logic [PENDING-1:0] kept_valid;
+  logic [4:0] kept_due [PENDING];
+  logic [7:0] kept_slot [PENDING];
+  logic [6:0] kept_count [PENDING];
+  logic [PENDING-1:0] kept_overrun;
+  logic [PENDING-1:0] place;
+  logic pending_clock;
+  logic overrun_seen;
   logic due;
+  logic due_overrun;
 
   assign final_beat = sum_valid && sum_last && sum_tag.cov_final && sum_tag.sb_last && {1'b0, sum_tag.subband} == sum_tag.sb_count - 7'd1;
-  assign due = countdown_active && countdown == 5'd0;
+  assign overrun_seen = sum_valid && sum_last && sum_tag.sb_last;
+  assign due = pending_valid[0] && pending_due[0] == cycle_count;
+  assign due_overrun = pending_overrun[0] || overrun_seen;
 
+  // Each final write-back queues its readout, due READOUT_DELAY - 1 cycles later, so the
+  // queue empties in order. Between two elements that end a subband come at least eleven
+  // pairings, which the processing window spreads over 2 FOLD cycles or more, so no more
+  // than two readouts are queued at once.
   always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
-      countdown_active <= 1'b0;
-    end else if (final_beat) begin
-      countdown_active <= 1'b1;
-    end else if (due) begin
-      countdown_active <= 1'b0;
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 5'd1;
     end
   end
 
+  // entries left after the due one moves on
+  always_comb begin
+    for (int i = 0; i < PENDING - 1; i++) begin
+      kept_valid[i] = due ? pending_valid[i+1] : pending_valid[i];
+      kept_due[i] = due ? pending_due[i+1] : pending_due[i];
+      kept_slot[i] = due ? pending_slot[i+1] : pending_slot[i];
+      kept_count[i] = due ? pending_count[i+1] : pending_count[i];
+      kept_overrun[i] = due ? pending_overrun[i+1] : pending_overrun[i];
+    end
+    kept_valid[PENDING-1] = !due && pending_valid[PENDING-1];
+    kept_due[PENDING-1] = pending_due[PENDING-1];
+    kept_slot[PENDING-1] = pending_slot[PENDING-1];
+    kept_count[PENDING-1] = pending_count[PENDING-1];
+    kept_overrun[PENDING-1] = pending_overrun[PENDING-1];
+  end
+
+  // a new readout goes behind them
+  assign place[0] = final_beat && !kept_valid[0];
+
+  for (genvar i = 1; i < PENDING; i++) begin : g_place
+    assign place[i] = final_beat && !kept_valid[i] && kept_valid[i-1];
+  end
+
+  // Every write-back overruns the readouts queued before it.
   always_ff @(posedge unit_clock) begin
-    if (final_beat) begin
-      countdown <= COUNTDOWN_START[4:0];
-      due_slot <= sum_tag.slot;
-      due_count <= sum_tag.sb_count;
-    end else if (countdown_active) begin
-      countdown <= countdown - 5'd1;
+    if (!reset_n) begin
+      pending_valid <= '0;
+      pending_overrun <= '0;
+    end else begin
+      pending_valid <= kept_valid | place;
+      pending_overrun <= ~place & (kept_overrun | {PENDING{overrun_seen}});
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (final_beat || due || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    for (int i = 0; i < PENDING; i++) begin
+      if (place[i]) begin
+        pending_due[i] <= cycle_count + DUE_DELAY[4:0];
+        pending_slot[i] <= sum_tag.slot;
+        pending_count[i] <= sum_tag.sb_count;
+      end else begin
+        pending_due[i] <= kept_due[i];
+        pending_slot[i] <= kept_slot[i];
+        pending_count[i] <= kept_count[i];
+      end
     end
   end
 
   // READOUT STATE
   // A readout presents from its header to its status beat; a second one that becomes due
-  // meanwhile waits, and a third replaces the waiting one.
+  // meanwhile waits, and a third replaces the waiting one. A queued or waiting readout is
+  // overrun like the one on the port.
   logic [1:0] beat_kind;
   logic [5:0] beat_subband;
   logic [2:0] beat_index;
@@ -629,7 +691,6 @@ module cov_unit
   logic taken;
   logic status_taken;
   logic presenting;
-  logic overrun_seen;
   logic current_overrun_now;
   logic waiting_overrun_now;
   logic promote;
@@ -640,7 +701,6 @@ module cov_unit
   assign taken = cov_valid && cov_ready;
   assign status_taken = taken && beat_kind == BEAT_STATUS;
   assign presenting = cov_valid && !status_taken;
-  assign overrun_seen = sum_valid && sum_last && sum_tag.sb_last;
   assign current_overrun_now = current_overrun || (overrun_seen && presenting);
   assign waiting_overrun_now = waiting_overrun || (overrun_seen && waiting_valid);
   assign promote = status_taken && waiting_valid;
@@ -654,7 +714,7 @@ module cov_unit
       waiting_valid <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      overrun <= overrun_seen && (presenting || waiting_valid);
+      overrun <= overrun_seen && (presenting || waiting_valid || pending_valid[0]);
       if (promote || start_due) begin
         cov_valid <= 1'b1;
       end else if (status_taken) begin
@@ -678,9 +738,9 @@ module cov_unit
       current_overrun <= waiting_overrun_now;
     end else if (start_due) begin
       beat_kind <= BEAT_HEADER;
-      current_slot <= due_slot;
-      current_count <= due_count;
-      current_overrun <= 1'b0;
+      current_slot <= pending_slot[0];
+      current_count <= pending_count[0];
+      current_overrun <= due_overrun;
     end else if (taken && beat_kind == BEAT_HEADER) begin
       beat_kind <= BEAT_DATA;
       beat_subband <= '0;
@@ -695,9 +755,9 @@ module cov_unit
       end
     end
     if (due && (presenting || promote)) begin
-      waiting_slot <= due_slot;
-      waiting_count <= due_count;
-      waiting_overrun <= 1'b0;
+      waiting_slot <= pending_slot[0];
+      waiting_count <= pending_count[0];
+      waiting_overrun <= due_overrun;
     end
   end
 
@@ -727,7 +787,7 @@ module cov_unit
     if (promote) begin
       beat_value = {FRAME_SYNC, FRAME_COV_HEADER, waiting_slot, 6'd0, waiting_count, 23'd0};
     end else if (start_due) begin
-      beat_value = {FRAME_SYNC, FRAME_COV_HEADER, due_slot, 6'd0, due_count, 23'd0};
+      beat_value = {FRAME_SYNC, FRAME_COV_HEADER, pending_slot[0], 6'd0, pending_count[0], 23'd0};
     end else if (beat_kind == BEAT_DATA && last_beat_of_subband && last_subband) begin
       beat_value = {FRAME_SYNC, FRAME_COV_STATUS, current_slot, 35'd0, !current_overrun_now};
     end else begin
