@@ -349,7 +349,6 @@ class CoreNode:
         self.symbol = 0
         self.element = 0
         self.last_ant = None
-        self.last_rec = None
         self.last_processed = None
         self.last_ant_processing_dropped = None
         self.samples = {}
@@ -834,9 +833,6 @@ class CoreNode:
     def _rec_input(self, cycle, data, ant_taken):
         if data is None or not self.placed or not self.running:
             return
-        if self.last_rec is not None and cycle - self.last_rec < FOLD:
-            raise AmbiguousCase('%s: reconstruction closer than FOLD to the previous one' % self.name)
-        self.last_rec = cycle
         if self.rsmark_armed is not None and cycle >= self.rsmark_armed[0]:
             slot = self.rsmark_armed[1]
             self.rsmark_armed = None
