@@ -31,7 +31,7 @@ module cov_unit
   localparam int ENTRY_WIDTH = PRODUCT_WIDTH + 1;
   localparam int TICKS = FOLD + 4;
   localparam logic [ENTRY_WIDTH-1:0] ROUND_HALF = ENTRY_WIDTH'(1) << (COV_SHIFT - 1);
-  localparam logic [31:0] DUE_DELAY = 32'(READOUT_DELAY - 1);
+  localparam logic [31:0] DUE_STAMP = 32'(READOUT_DELAY - 2);   // due flag registered a cycle later
   localparam int PENDING = 2;
 
   // SCHEDULE
@@ -600,12 +600,11 @@ module cov_unit
   logic [PENDING-1:0] place;
   logic pending_clock;
   logic overrun_seen;
-  logic due;
+  logic due;                             // head entry due, registered
   logic due_overrun;
 
   assign final_beat = sum_valid && sum_last && sum_tag.cov_final && sum_tag.sb_last && {1'b0, sum_tag.subband} == sum_tag.sb_count - 7'd1;
   assign overrun_seen = sum_valid && sum_last && sum_tag.sb_last;
-  assign due = pending_valid[0] && pending_due[0] == cycle_count;
   assign due_overrun = pending_overrun[0] || overrun_seen;
 
   // Each final write-back queues its readout, due READOUT_DELAY - 1 cycles later, so the
@@ -643,12 +642,16 @@ module cov_unit
     assign place[i] = final_beat && !kept_valid[i] && kept_valid[i-1];
   end
 
-  // Every write-back overruns the readouts queued before it.
+  // Every write-back overruns the readouts queued before it. The due flag is registered to
+  // keep the compare off the paths to the port and the memories; a new entry is never due
+  // in the next cycle, so only the kept head is compared.
   always_ff @(posedge unit_clock) begin
     if (!reset_n) begin
       pending_valid <= '0;
       pending_overrun <= '0;
+      due <= 1'b0;
     end else begin
+      due <= kept_valid[0] && kept_due[0] == cycle_count;
       pending_valid <= kept_valid | place;
       pending_overrun <= ~place & (kept_overrun | {PENDING{overrun_seen}});
     end
@@ -664,7 +667,7 @@ module cov_unit
   always_ff @(posedge pending_clock) begin
     for (int i = 0; i < PENDING; i++) begin
       if (place[i]) begin
-        pending_due[i] <= cycle_count + DUE_DELAY[4:0];
+        pending_due[i] <= cycle_count + DUE_STAMP[4:0];
         pending_slot[i] <= sum_tag.slot;
         pending_count[i] <= sum_tag.sb_count;
       end else begin
