@@ -298,10 +298,10 @@ it is due, also when a later write-back comes in between, so readouts become due
 in the order of their last write-backs. A readout that becomes due while another
 is in progress waits, and its header is presented in the cycle after the other's
 status beat is taken. A newer due readout replaces a waiting one, which is not
-sent. A readout is in progress from its due cycle until its status beat is
-taken. The elements of two write-backs are at least ``2 * FOLD`` cycles apart,
-because eleven pairings and the processing window lie between them, so at most
-two readouts are kept before they are due.
+sent. A readout is in progress from the cycle its header is first presented
+until its status beat is taken. The elements of two write-backs are at least
+``2 * FOLD`` cycles apart, because eleven pairings and the processing window lie
+between them, so at most two readouts are kept before they are due.
 
 A later slot's first write-back replaces the sums that a readout still has to
 send, so the overrun rule covers the whole life of a readout. From its last
