@@ -174,13 +174,14 @@ Rate rules
 Reference-signal storage and reconstruction
 -------------------------------------------
 
-SMP is a circular buffer of 256 samples. At the first stored element of each RS
-symbol the node makes a descriptor (slot, configuration fields, first and last RS
-symbol flags, SMP start address) in a four-entry FIFO. A symbol whose descriptor
-finds the FIFO full, or whose first element finds SMP full, is not stored at
-all; a later sample that finds SMP full is not stored. Both set flag OVERFLOW. A
-pairing or a descriptor's departure frees its room from the next cycle on. A
-symbol cut short by the start of a new slot counts as complete at that start.
+SMP is a circular buffer of 256 samples. The first element of an RS symbol that
+the rate rules do not drop makes a descriptor (slot, configuration fields, first
+and last RS symbol flags, SMP start address) in a four-entry FIFO. If that
+element finds the FIFO full or SMP full, the symbol is not stored at all. A
+later sample of a stored symbol that finds SMP full is not stored. Each accepted
+RS element that is not stored sets flag OVERFLOW. A pairing or a descriptor's
+departure frees its room from the next cycle on. A symbol cut short by the start
+of a new slot counts as complete at that start.
 
 Each element on ``rec_*`` is paired with the oldest stored sample that has not
 yet been paired, and takes its tag from that sample's descriptor (element index,

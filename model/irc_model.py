@@ -771,8 +771,6 @@ class CoreNode:
                 raise AmbiguousCase('%s: new RS symbol within %d cycles of a descriptor leaving'
                                     % (self.name, POINTER_GUARD))
             if len(self.descriptors) >= DESCRIPTOR_DEPTH:
-                if smp_full:
-                    raise AmbiguousCase('%s: descriptor FIFO and SMP full together' % self.name)
                 if any(d['cut'] for d in self.descriptors):
                     raise AmbiguousCase('%s: descriptor FIFO full with a cut symbol in it' % self.name)
                 self.refused_symbol = key
@@ -782,6 +780,9 @@ class CoreNode:
                 return
         if smp_full:
             self.smp_refusal = cycle
+            if self.descriptor_symbol != key:
+                self.refused_symbol = key
+                self.descriptor_symbol = key
             self._flag(FLAG_OVERFLOW)
             return
         if self.descriptor_symbol != key:

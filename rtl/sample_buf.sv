@@ -228,7 +228,7 @@ module sample_buf
 
   assign new_descriptor = store_request && !symbol_open && !refused_now;
   assign create = new_descriptor && !queue_full && !smp_full;
-  assign refuse = new_descriptor && queue_full;
+  assign refuse = new_descriptor && (queue_full || smp_full);
   assign stored = store_request && !refused_now && !smp_full && (symbol_open || !queue_full);
   assign overflow = store_request && !stored;
 
