@@ -340,7 +340,7 @@ as follows.
    * - SLOT frame before the previous one's start cycle
      - The later frame replaces the earlier.
    * - RSMARK and a reconstruction element of an older slot
-     - Older descriptors and their samples are dropped at the first
+     - Descriptors of older slots and their samples are dropped at the first
        reconstruction element at or after the mark's cycle.
    * - Ring write to APPLY, PRJ_DATA3 or CLEAR while the crossing is busy
      - Refused, flag BUSY.

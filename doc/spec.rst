@@ -194,16 +194,25 @@ and all its samples are paired.
 The root marks the start of each slot's reconstruction with an RSMARK frame. If
 the node sees the header of RSMARK(s) in cycle *h*, the first element on
 ``rec_*`` in cycle ``h + 64 - 3k`` or later is the slot's first reconstruction.
-At that element the node drops every descriptor, and its samples, older than
-slot *s* and pairs the element with the oldest sample of slot *s* not yet
-paired. If there is no
-descriptor of slot *s*, the element is discarded and the node stays unaligned.
+Slot numbers wrap at 256, so we call a slot older than *s* when it is 1 to 127
+slots before *s*, that is when ``(s - slot) mod 256`` is 1 to 127. Slot *s*
+itself and the 128 slots after it are not older.
+
+At the first reconstruction the node drops the descriptors of older slots at the
+front of the FIFO, with their samples, whether or not a descriptor of slot *s*
+is stored. It keeps the first descriptor of a slot that is not older and every
+descriptor behind it, since reconstruction may lag by more than a slot. The
+open descriptor of a symbol still being stored is dropped like the others,
+together with a sample stored in the same cycle, and the rest of its symbol is
+not stored. Dropped descriptors and samples set no flag and are not counted.
+If the oldest descriptor left is of slot *s*, the node becomes aligned and pairs
+the element with the oldest sample of slot *s* not yet paired. Otherwise the
+element is discarded and the node is unaligned.
 
 A reconstruction element is discarded and counted in DISCARD when the node is
-unaligned or has no stored sample. After a core reset the node is unaligned; it
-becomes aligned at an RSMARK that finds its slot's descriptor. A discard for a
-missing sample makes the node unaligned until the next RSMARK, so one early
-beat cannot shift the rest of the slot.
+unaligned or has no stored sample. After a core reset the node is unaligned. A
+discard for a missing sample makes the node unaligned until the next RSMARK, so
+one early beat cannot shift the rest of the slot.
 
 Chain schedule
 --------------

@@ -279,6 +279,11 @@ def element_position(configuration, index):
     return subband, index % span == 0, index == last
 
 
+def older_slot(slot, mark):
+    """A slot 1 to 127 before the mark's slot, modulo 256."""
+    return 1 <= (mark - slot) % 256 <= 127
+
+
 def layer_ranks(layers):
     ranks = []
     rank = 0
@@ -840,14 +845,18 @@ class CoreNode:
         if self.rsmark_armed is not None and cycle >= self.rsmark_armed[0]:
             slot = self.rsmark_armed[1]
             self.rsmark_armed = None
-            match = [d for d in self.descriptors if d['slot'] == slot]
-            if match:
-                if self.read_count > match[0]['start']:
-                    raise AmbiguousCase('%s: RSMARK after samples of its slot were paired' % self.name)
-                while self.descriptors[0] is not match[0]:
-                    self._leave(cycle)
-                self._move_pointer(cycle, match[0]['start'])
-            self.aligned = bool(match)
+            dropped = False
+            while self.descriptors and older_slot(self.descriptors[0]['slot'], slot):
+                if self.descriptors[0]['complete'] is None:
+                    self.refused_symbol = self.descriptors[0]['key']
+                self._leave(cycle)
+                dropped = True
+            match = bool(self.descriptors) and self.descriptors[0]['slot'] == slot
+            if match and self.read_count > self.descriptors[0]['start']:
+                raise AmbiguousCase('%s: RSMARK after samples of its slot were paired' % self.name)
+            if dropped:
+                self._move_pointer(cycle, self.descriptors[0]['start'] if self.descriptors else self.write_count)
+            self.aligned = match
         if not self.aligned:
             self._count('discard', FLAG_DISCARD)
             return

@@ -144,22 +144,33 @@ module sample_buf
   assign live_index = head_index + {1'b0, head_done};
 
   // RECONSTRUCTION MARK
+  // The mark drops the leading descriptors of older slots, those 1 to 127 slots before its own
+  // modulo 256, and is found when the first descriptor left is of its slot.
   logic       rec_in;
+  logic       mark_seen;
   logic       mark_due;
   logic [7:0] mark_slot;
+  logic [7:0] mark_slot_next;
   logic       mark_here;
   logic [3:0] slot_match;                     // by entry
-  logic [3:0] mark_hits;                      // by place behind the head
+  logic [3:0] slot_older;                     // by entry
+  logic [3:0] present;                        // by place behind the head
+  logic [3:0] stale;                          // by place
+  logic [3:0] mark_hits;                      // by place
+  logic [3:0] mark_first;                     // first place not stale
+  logic [8:0] mark_start;                     // start of that place's descriptor
+  logic [2:0] mark_offset;                    // leading stale places
   logic       mark_found;
-  logic [1:0] mark_offset;
+  logic       mark_empties;                   // every descriptor is stale
 
   assign rec_in = rec_beat && running;
+  assign mark_seen = rsmark_seen && placed;
   assign mark_here = rec_in && mark_due;
 
   frame_timer u_mark_timer (
     .clk       (clk),
     .reset_n   (reset_n),
-    .seen      (rsmark_seen && placed),
+    .seen      (mark_seen),
     .seen_slot (rsmark_slot),
     .position  (position),
     .taken     (mark_here),
@@ -167,42 +178,59 @@ module sample_buf
     .slot      (mark_slot)
   );
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_slot_match
-    assign slot_match[entry] = descriptors[entry].slot == mark_slot;
-  end
-
-  for (genvar place = 0; place < 4; place++) begin : g_mark
+  for (genvar place = 0; place < 4; place++) begin : g_stale
+    assign present[place] = descriptor_count > 3'(place);
     if (place == 0) begin : g_head
-      assign mark_hits[place] = descriptor_count != 3'd0 && !head_done && slot_match[head_index];
+      assign stale[place] = present[place] && (head_done || slot_older[head_index]);
+      assign mark_hits[place] = present[place] && !head_done && slot_match[head_index];
     end else begin : g_behind
-      assign mark_hits[place] = descriptor_count > 3'(place) && slot_match[head_index + 2'(place)];
+      assign stale[place] = present[place] && slot_older[head_index + 2'(place)];
+      assign mark_hits[place] = present[place] && slot_match[head_index + 2'(place)];
     end
   end
 
-  assign mark_found = mark_hits != 4'd0;
-
   always_comb begin
-    casez (mark_hits)
-      4'b???1: mark_offset = 2'd0;
-      4'b??10: mark_offset = 2'd1;
-      4'b?100: mark_offset = 2'd2;
-      default: mark_offset = 2'd3;
+    casez (stale)
+      4'b???0: mark_offset = 3'd0;
+      4'b??01: mark_offset = 3'd1;
+      4'b?011: mark_offset = 3'd2;
+      4'b0111: mark_offset = 3'd3;
+      default: mark_offset = 3'd4;
     endcase
   end
 
+  assign mark_first = ~stale & {stale[2:0] == 3'b111, stale[1:0] == 2'b11, stale[0], 1'b1};
+  assign mark_empties = (stale | ~present) == 4'b1111;
+  assign mark_found = (mark_hits & mark_first) != 4'd0;
+
+  always_comb begin
+    mark_start = '0;
+    for (int place = 0; place < 4; place++) begin
+      mark_start |= {9{mark_first[place]}} & descriptors[head_index + 2'(place)].start;
+    end
+  end
+
   // PAIRING
-  logic       moved;                          // the mark skips older descriptors
+  logic       moved;                          // the mark drops stale descriptors
+  logic       tail_dropped;                   // the open descriptor among them
   logic [1:0] mark_index;
   logic [1:0] pair_index;
-  logic [1:0] dropped;                        // descriptors leaving the front
+  logic [2:0] dropped;                        // descriptors leaving the front
+  logic [8:0] mark_pointer;
   logic [8:0] pair_pointer;
   logic       aligned_now;
+  logic       symbol_open;
+  logic       stored;
 
-  assign mark_index = head_index + mark_offset;
-  assign moved = mark_here && mark_found && mark_offset != {1'b0, head_done};
+  assign mark_index = head_index + mark_offset[1:0];
+  assign moved = mark_here && mark_offset != {2'b00, head_done};
+  assign tail_dropped = mark_here && mark_empties && tail_open;
   assign pair_index = moved ? mark_index : live_index;
-  assign dropped = moved ? mark_offset : {1'b0, head_done};
-  assign pair_pointer = moved ? descriptors[mark_index].start : read_pointer;
+  assign dropped = moved ? mark_offset : {2'b00, head_done};
+
+  // A sample of a dropped open symbol stored in the mark's cycle is skipped as well
+  assign mark_pointer = mark_empties ? write_pointer + {8'd0, stored && symbol_open} : mark_start;
+  assign pair_pointer = moved ? mark_pointer : read_pointer;
 
   // A descriptor behind the head holds at least one sample, so the pointers differ whenever
   // the mark finds one
@@ -211,14 +239,12 @@ module sample_buf
   assign discard = rec_in && !rec_paired;
 
   // STORING
-  logic       symbol_open;
   logic       refused_now;
   logic       smp_full;
   logic       queue_full;
   logic       new_descriptor;
   logic       create;
   logic       refuse;
-  logic       stored;
   logic [1:0] create_index;
 
   assign symbol_open = tail_open && !element_first;
@@ -245,15 +271,18 @@ module sample_buf
       symbol_refused <= 1'b0;
     end else begin
       head_index <= pair_index;
-      descriptor_count <= descriptor_count - {1'b0, dropped} + {2'b00, create};
+      descriptor_count <= descriptor_count - dropped + {2'b00, create};
       write_pointer <= write_pointer + {8'd0, stored};
       if (rec_in) begin
         read_pointer <= pair_pointer + {8'd0, rec_paired};
         aligned <= rec_paired;
       end
       if (element_valid) begin
-        tail_open <= (symbol_open || create) && !element_last;
-        symbol_refused <= (refused_now || refuse) && !element_last;
+        tail_open <= (symbol_open && !tail_dropped || create) && !element_last;
+        symbol_refused <= (refused_now || refuse || symbol_open && tail_dropped) && !element_last;
+      end else if (tail_dropped) begin
+        tail_open <= 1'b0;
+        symbol_refused <= 1'b1;
       end
     end
   end
@@ -281,6 +310,31 @@ module sample_buf
       .d       (created),
       .q       (descriptors[entry])
     );
+  end
+
+  // SLOT ORDER
+  // Each entry's order against the mark is registered in the cycle that the entry or the mark is
+  // loaded, which keeps the subtractors off the pairing path. The flags run on the core clock, as
+  // the mark timer does, since a mark header must not open the unit clock.
+  function automatic logic [1:0] slot_order(input logic [7:0] slot, input logic [7:0] mark);
+    logic [7:0] distance;
+    distance = mark - slot;
+    return {distance == 8'd0, distance != 8'd0 && !distance[7]};
+  endfunction
+
+  logic [1:0] created_order;
+
+  assign mark_slot_next = mark_seen ? rsmark_slot : mark_slot;
+  assign created_order = slot_order(created.slot, mark_slot_next);
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_slot_order
+    always_ff @(posedge clk) begin
+      if (create && create_index == 2'(entry)) begin
+        {slot_match[entry], slot_older[entry]} <= created_order;
+      end else begin
+        {slot_match[entry], slot_older[entry]} <= slot_order(descriptors[entry].slot, mark_slot_next);
+      end
+    end
   end
 
   // RECONSTRUCTION TAG
