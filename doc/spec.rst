@@ -282,7 +282,10 @@ PRJ_DATA3 sends the word across. The core writes it only when the active
 configuration is disabled, and otherwise refuses it and sets flag PRJ.
 
 Status registers on the ring are snapshots taken by the core and carried across
-continuously. A read returns a snapshot no more than 32 ring cycles old.
+continuously. A read returns a snapshot no more than 32 ring cycles old. The
+core takes no snapshot while its reset is held, so a read during a core reset,
+or in the first 32 ring cycles after it, may return the last snapshot taken
+before the reset (see Resets).
 
 Covariance readout
 ------------------
@@ -340,10 +343,19 @@ side of the crossing. The core keeps running on its active and pending sets.
 Clock gates are forced open while their domain's reset tree holds reset, so
 gated flops are reset too. The reset that forces them and closes ports comes
 from a register of the domain, never from the asynchronous pin directly. SRAM
-clock gates are not forced open, and SRAM writes are blocked during reset. The
-gate of the crossing's command payload is not forced open either. The payload
-has no reset and keeps its value through a ring reset, so a request that the
-core has already seen keeps its data until the core has taken it.
+clock gates are not forced open, and SRAM writes are blocked during reset.
+
+Two banks of the crossing have no reset, and their gates stay shut while their
+own domain's reset tree holds reset, so that neither changes while the other
+domain may still copy it.
+
+- The command payload keeps its value through a ring reset. A request that the
+  core has already seen keeps its data until the core has taken it.
+- The held status snapshot keeps its value through a core reset, and the core
+  takes no snapshot during it. A snapshot that the core acknowledged before the
+  reset stays in place until the ring side has copied it and withdrawn its
+  request, even if the reset has ended by then. Status reads during a core
+  reset return the last snapshot taken before it.
 
 Units and pipeline
 ------------------

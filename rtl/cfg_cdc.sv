@@ -137,13 +137,17 @@ module cfg_cdc (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       command_ack <= 1'b0;
-      status_ack <= 1'b0;
       command_taken <= 1'b0;
     end else begin
       command_ack <= request_core[0];
-      status_ack <= request_core[1];
       command_taken <= command_capture;
     end
+  end
+
+  // A core reset lets the status acknowledge fall with its request but never clears it, since the
+  // ring side may still be copying the held snapshot. At power-up the ring reset clears it.
+  always_ff @(posedge clk) begin
+    status_ack <= request_core[1] & (status_ack | reset_n);
   end
 
   gated_register #(
@@ -158,9 +162,11 @@ module cfg_cdc (
     .q       ({core_kind, core_payload})
   );
 
+  // The snapshot holds through a core reset, since the ring side may be copying it
   gated_register #(
-    .WIDTH      (93),
-    .RESETTABLE (1'b0)
+    .WIDTH         (93),
+    .RESETTABLE    (1'b0),
+    .HOLD_IN_RESET (1'b1)
   ) u_status_held (
     .clk     (clk),
     .reset_n (reset_n),

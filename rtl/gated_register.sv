@@ -1,7 +1,8 @@
 // Register bank that loads through its own clock gate.
 module gated_register #(
   parameter int WIDTH = 8,
-  parameter bit RESETTABLE = 1'b1
+  parameter bit RESETTABLE = 1'b1,
+  parameter bit HOLD_IN_RESET = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -12,11 +13,15 @@ module gated_register #(
 );
 
   logic gated_clk;
+  logic gate_enable;
 
-  // The gate opens during reset, so a resettable bank clears with the rest of the domain
+  // The gate opens during reset, so a resettable bank clears with the rest of the domain. A bank
+  // without reset that another domain may copy holds instead, with its gate shut until reset ends.
+  assign gate_enable = HOLD_IN_RESET ? load & reset_n : load | !reset_n;
+
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (load | !reset_n),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
