@@ -12,6 +12,7 @@ module clock_gate_check (
   string name;
   bit    ring_domain;
   bit    reset_exempt;
+  bit    reset_shut;
   bit    idle_allowed;
 
   function automatic bit starts_with(string text, string prefix);
@@ -19,8 +20,9 @@ module clock_gate_check (
   endfunction
 
   // NAME AND CLASS
-  // SRAM gates are not forced open by reset, and the crossing's payload gate stays shut
-  // through a ring reset so that a request the core has seen keeps its data.
+  // SRAM gates are not forced open by reset. The crossing's payload gate stays shut through a
+  // ring reset and its held status gate through a core reset, so that neither bank changes
+  // while the other domain may copy it.
   initial begin
     string path;
     int    last;
@@ -32,7 +34,9 @@ module clock_gate_check (
     ring_domain = starts_with(name, "u_ring_if.") || starts_with(name, "u_cfg_cdc.u_ring_status.")
                   || name == "u_cfg_cdc.u_payload_gate";
     reset_exempt = name == "u_sample_buf.u_smp_gate" || name == "u_proj.u_prj_gate" || name == "u_whiten.u_fac_gate"
-                   || name == "u_cov.u_cov0_gate" || name == "u_cov.u_cov1_gate" || name == "u_cfg_cdc.u_payload_gate";
+                   || name == "u_cov.u_cov0_gate" || name == "u_cov.u_cov1_gate" || name == "u_cfg_cdc.u_payload_gate"
+                   || name == "u_cfg_cdc.u_status_held.u_gate";
+    reset_shut = name == "u_cfg_cdc.u_payload_gate" || name == "u_cfg_cdc.u_status_held.u_gate";
     idle_allowed = ring_domain || starts_with(name, "u_cfg_cdc.") || starts_with(name, "u_bcast.")
                    || starts_with(name, "u_sym_ctrl.") || name == "u_whiten.u_unit_gate" || name == "u_whiten.u_fac_gate"
                    || starts_with(name, "u_whiten.g_buffer[");
@@ -47,6 +51,16 @@ module clock_gate_check (
       irc_node_tb.violation(ring_domain ? "ring cycle" : "cycle",
                             ring_domain ? $rtoi($realtime / irc_node_tb.period / 20.0 - 0.5) : gate_cycle(1.5),
                             {"clock gate ", name, " closed while the reset tree holds reset"});
+  end
+
+  // SHUT IN RESET
+  always @(negedge clk) begin
+    logic reset_held;
+    reset_held = ring_domain ? irc_node_tb.dut.ring_reset_n[0] === 1'b0 : irc_node_tb.dut.core_reset_n[0] === 1'b0;
+    if ($realtime >= irc_node_tb.period && reset_held && reset_shut && enable !== 1'b0)
+      irc_node_tb.violation(ring_domain ? "ring cycle" : "cycle",
+                            ring_domain ? $rtoi($realtime / irc_node_tb.period / 20.0 - 0.5) : gate_cycle(1.5),
+                            {"clock gate ", name, " open while the reset tree holds reset"});
   end
 
   // SHUT WHILE IDLE
