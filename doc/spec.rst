@@ -384,7 +384,8 @@ descriptor pointers, contributions, flags and counters, and any readout. It
 keeps the contents of all SRAMs and the ring's shadows. The node rejoins after
 an APPLY at the next SLOT frame of the APPLY's target slot. A crossing write
 made while the core is in reset waits and is taken once the core leaves reset.
-STATUS bit 20 stays set until then.
+STATUS bit 20 stays set until then. A crossing write that the core took before
+the reset is not taken again after it.
 
 A ring reset alone clears the shadows, any partly received packet and the ring
 side of the crossing. The core keeps running on its active and pending sets.

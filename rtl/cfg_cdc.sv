@@ -136,17 +136,17 @@ module cfg_cdc (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      command_ack <= 1'b0;
       command_taken <= 1'b0;
     end else begin
-      command_ack <= request_core[0];
       command_taken <= command_capture;
     end
   end
 
-  // A core reset lets the status acknowledge fall with its request but never clears it, since the
-  // ring side may still be copying the held snapshot. At power-up the ring reset clears it.
+  // A core reset lets each acknowledge fall with its request but never clears it, so a command taken
+  // before the reset is not taken again after it, and the ring side may still be copying the held
+  // snapshot. At power-up the ring reset clears both requests and with them the acknowledges.
   always_ff @(posedge clk) begin
+    command_ack <= request_core[0] & (command_ack | reset_n);
     status_ack <= request_core[1] & (status_ack | reset_n);
   end
 
