@@ -321,7 +321,8 @@ as follows.
        specification (Broadcast, FACTOR frames).
    * - COV write-back against the readout's read
      - The write-back wins; the readout keeps its beat timing.
-   * - COV write-back against a readout in progress
+   * - COV write-back against a readout, from the readout's last write-back
+       until its status beat is taken
      - The readout is overrun: later data beats are zero, the status beat says
        incomplete, flag OVERRUN.
    * - APPLY against traffic
