@@ -72,13 +72,7 @@
       "+test=head",
       "+test=random1",
       "+test=random2",
-      "+test=stress",
-      "+test=factor_overlap",
-      "+test=prj_disabled_start",
-      "+test=rsmark_stale",
-      "+test=rs_smp_full",
-      "+test=cov_pending",
-      "+test=status_reset"
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

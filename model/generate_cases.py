@@ -1037,15 +1037,6 @@ def run_random2():
 
 # DIRECTED DEFECT RUNS
 
-class FreeReconstructionNode(model.CoreNode):
-    # The model calls reconstructions closer than FOLD undefined, while the specification applies only
-    # the processing window to rec_*. This node follows the specification.
-    def _rec_input(self, cycle, data, ant_taken):
-        if data is not None:
-            self.last_rec = None
-        super()._rec_input(cycle, data, ant_taken)
-
-
 class InFlightNode(model.CoreNode):
     # The model calls a slot start that disables the node undefined while contributions are in
     # flight. Here they finish and are sent, as elements accepted before the start should be.
@@ -1222,7 +1213,6 @@ def run_cov_pending():
             + [last + 2 * FOLD]:
         builder._emit_rec(cycle)
     builder.rsmarks()
-    builder.model_overrides['CoreNode'] = FreeReconstructionNode
     finish(builder, last + 400)
     return builder
 
