@@ -369,9 +369,11 @@ joined flat, which is how the chip's hop between adjacent nodes behaves.
 Power recovery
 --------------
 
-Two changes of release 1.1 were read by a reviewer who had only the
+Two proposed power changes were read by a reviewer who had only the
 requirements and the changed specification: the projection lanes' operand
-order and the resizing of the clock buffers below the clock gates.
+order, which is in the RTL, and the resizing of the clock buffers below the
+clock gates, which was dropped. The clock tree keeps the root buffer below
+each gate, as in release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -424,31 +426,134 @@ order and the resizing of the clock buffers below the clock gates.
      - The resizing was dropped. Checked as proposed (every register below
        the gate, through nested gates, at both corners, with the timing
        brought up to date after each trial size), only 55 of 1,558 buffers
-       could be made smaller within 2 ps. The clock-tree stage instead
-       removes the root buffer below each gate and lets a larger gate drive
-       the leaf buffers, which lowers the mean insertion.
-     - run record Power recovery; ``CTS_REPORT`` lines of the clock-tree
-       stage; sign-off ``slack`` and the ``chain_in`` window check on the
-       routed database of release 1.1
+       could be made smaller within 2 ps.
+     - run record Power recovery
    * - P5
      - A buffer with no register below it (one that feeds an SRAM gate
        alone) has no arrival to check and would shrink freely.
      - medium
-     - Does not arise: no buffer is resized. The root buffer is removed only
-       where it drives leaf buffers alone.
-     - ``CTS_REPORT clock gates`` line of the clock-tree stage
+     - Does not arise: no buffer is resized.
+     - run record Power recovery
    * - P6
      - The fast corner was unchecked: +2 ps at SS can hide a larger move at
        FF against an 8 ps hold uncertainty.
      - low
-     - Does not arise: no buffer is resized. The removal of the root buffers
-       is judged by the mean insertion and hold at both corners.
-     - sign-off ``slack`` (hold at FF) on the routed database of release 1.1
+     - Does not arise: no buffer is resized.
+     - run record Power recovery
    * - P7
      - The ``chain_out`` branch was tuned until its setup slack was just
        positive; a later arrival there would break it.
      - low
-     - The branch and the port registers' delay buffers hang on the trunk,
-       below no gate, so the change below the gates leaves them alone.
-     - sign-off ``slack`` (``chain_out`` output delay) on the routed database
-       of release 1.1
+     - Does not arise: the tree is unchanged. The branch and the port
+       registers' delay buffers hang on the trunk, below no gate.
+     - sign-off ``slack`` (``chain_out`` output delay)
+
+Repairs after release 1.0.1
+---------------------------
+
+Directed tests against the specification, the interface document and the
+integration notes found the faults below in the RTL and flow of commit
+348cb7a. Each directed run fails on that RTL and passes on the repaired one
+(run record Repairs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A FACTOR frame for the bank of the running slot, sent 64 cycles after
+       the next slot's SLOT header, the earliest cycle then allowed. Its
+       words reach FAC 7 and 11 cycles after its header, while the old
+       slot's last elements still read FAC up to ``FOLD + 11`` cycles after
+       their window start, so the element of window start *S* - 1 was
+       whitened with the new factors.
+     - high
+     - The frame is refused (flag REFUSED) until 68 + ``FOLD`` cycles after
+       the SLOT header, 76 at ``FOLD`` 8, and the root sends the factors of
+       slot *s* + 1 from 76 cycles after the header of SLOT(*s*).
+     - ``+test=factor_overlap``
+   * - D2
+     - A PRJ word that the core takes in the start cycle *S* of a disabled
+       slot was written at *S* + 2 and cleared both coefficient halves, while
+       the element of window start *S* - 1 loads its rows in *S* + 4 to
+       *S* + 7. That element read the new word.
+     - high
+     - A word taken while the node is disabled is written no earlier than
+       *S* + 9, when every element accepted before *S* has loaded its
+       coefficients.
+     - ``+test=prj_disabled_start``
+   * - D3
+     - An RSMARK whose first reconstruction finds no descriptor of its slot
+       kept the older descriptors. With the FIFO full, every later RS symbol
+       was refused and no RS beat or covariance came out until a core reset.
+     - high
+     - At the mark's first reconstruction the descriptors of older slots (1
+       to 127 before the mark's slot, modulo 256) leave the front of the FIFO
+       with their samples, whether or not one of the mark's slot is stored,
+       an open one included.
+     - ``+test=rsmark_stale``
+   * - D4
+     - An RS symbol whose first element finds SMP full got a descriptor at
+       its first later element that found room, so its reconstructions were
+       paired part-way into the symbol with wrong element indices.
+     - medium
+     - The first element that finds SMP full refuses the whole symbol, as a
+       full descriptor FIFO does.
+     - ``+test=rs_smp_full``
+   * - D5
+     - A slot's last write-back 16 cycles after the previous slot's: the one
+       pending readout was reloaded, so the earlier readout never became due,
+       and the later slot's first write-back replaced its sums before it was
+       read.
+     - high
+     - Due readouts wait in a two-entry queue in the order of their last
+       write-backs, and a write-back overruns every readout from that
+       readout's last write-back until its status beat is taken.
+     - ``+test=cov_pending``
+   * - D6
+     - A core reset of two cycles after the core acknowledged a status
+       request and before the ring side copied the snapshot. The held
+       snapshot, a bank without reset, reloaded on every core edge of the
+       reset with its gate forced open.
+     - medium
+     - The held snapshot's gate stays shut in a core reset, and the reset
+       lets the status acknowledge fall with its request but never clears
+       it, so the core takes no snapshot until the copy is done.
+     - ``+test=status_reset`` with the crossing monitor; the clock-gate
+       monitor's rule for gates shut in reset
+   * - D7
+     - A core reset of two cycles after the core took a crossing write and
+       before the ring side saw the acknowledge. The reset cleared the
+       command acknowledge, so the core took the same APPLY again when the
+       reset ended and the node rejoined without a new APPLY.
+     - medium
+     - The core reset no longer clears the command acknowledge, as for the
+       status acknowledge.
+     - ``+test=command_reset`` with the crossing monitor
+   * - G1
+     - The power grid has M5 straps that join the rails and the SRAMs' M4
+       bars to the M8 mesh, against the requirements' power on M8 and M9,
+       and the floorplan check only asked that M8 and M9 be among the grid's
+       layers.
+     - medium
+     - Not built to the requirement: M8 runs along the rails, so a rail
+       under an M8 strap of the other supply has no via stack to M9, and a
+       grid with rails joined to M9 alone stopped pdngen (PDN-0179). The
+       specification states the grid as built, the item stands open in the
+       pending list, and the floorplan check holds the grid to M1, M2, M5,
+       M8 and M9.
+     - ``make check-floorplan``; ``make check-floorplan-bad`` (an M6 supply
+       stripe)
+   * - G2
+     - The floorplan check's test that signal wiring stays on M1 to M7 read
+       ``dbWire.getShapes``, which the installed OpenDB lacks, so it could
+       not fail, and it ran only before routing.
+     - medium
+     - The check reads each wire through the wire decoder and runs on the
+       final database in ``make signoff``.
+     - ``make check-floorplan-bad`` (an M8 signal wire)

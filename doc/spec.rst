@@ -577,15 +577,6 @@ than 40 ps ahead of the mean at either corner get delay buffers on their own
 clock pins, since sign-off holds port registers within 50 ps of the mean and a
 deeper tree would raise the mean.
 
-The tree builder adds no dummy loads for balance. Below each clock gate it
-puts a root buffer of the clock root's size (BUFx16f) ahead of the gate's leaf
-buffers. Where that root drives leaf buffers alone, the flow removes it and the
-gate, an ICGx5 (SLVT) in place of the ICGx2, drives the leaf buffers itself.
-Each leaf below a gate then takes the smallest SLVT buffer whose loads see no
-more clock slew at SS (on placement estimates) than 45 ps or than the BUFx16f
-gave them. Smaller leaves load the gate less, so the mean insertion falls
-while the clock power at full load drops by about a tenth of the block's.
-
 The ``chain_out`` registers hang on two buffers of their own, each under the
 registers of one half of the pin group, so that the clock slew at the far
 registers stays under the 60 ps limit. Both are fed from the root buffer
