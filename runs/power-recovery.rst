@@ -8,6 +8,15 @@ extracted wires, the ``workload`` run over its power window), and sign-off's
 This record holds the analysis of the 1.0.1 layout, the candidate changes with
 their measured effect before routing, and what was chosen.
 
+The job is deferred. Its candidate layout (commit d79efef, built from an empty
+folder) missed the ``chain_in`` window before its ECO route, with 8.1 ps of SS
+setup against 10 and -3.1 ps of FF hold, and the RTL repairs that came next
+get one new layout. So the three clock-tree changes are out of the flow from
+commit b952265 on, and the layout keeps release 1.0.1's tree. They run at
+commit d79efef. The projection operand order stays in the RTL. The power goal
+of 32.8 mW stays in the sign-off configuration and is listed as pending with
+the figure of the repaired layout (run record Repairs).
+
 Method
 ------
 
