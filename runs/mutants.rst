@@ -71,8 +71,10 @@ their names. So the better tests for these six stand in a monitor of our own,
 through the bench's own error report:
 
 - every gate is enabled while its domain's reset tree holds reset, except the
-  five SRAM gates and the crossing's payload gate, which stays shut through a
-  ring reset so that a request the core has seen keeps its data
+  five SRAM gates and the crossing's two banks without reset: the payload gate
+  stays shut through a ring reset so that a request the core has seen keeps its
+  data, and the held status gate through a core reset so that the ring side
+  copies a stable snapshot
 - in the idle run's power window only the ring, crossing, broadcast,
   ``sym_ctrl`` and whitening factor-write gates pulse
 - the lane flags of the projection, whitening and covariance units are 0 from
@@ -130,3 +132,14 @@ survive, the projection lane 1 product gate now at ``proj_unit.sv:422``, one
 line lower for the longer comment on the operand order. The monitor was not
 run by hand on them again; the CI's ``gate_rules`` step runs the bench with it
 bound in and passed.
+
+Repaired RTL
+------------
+
+With the repairs D1 to D7 of the design review, ``signoff run --only
+coverage,mutants`` on commit f84b0b8 caught 27 of 30 and 18 of 20 (90% each,
+85% and 70% needed), with coverage 3 of 3. The same five survive, the
+covariance lane 1 operand gate now at ``cov_unit.sv:360``. The directed runs
+and the crossing monitor (``tb/crossing_checks.sv``) are not part of sign-off's
+bench, so its mutants do not run them. The monitor was not run by hand on the
+five survivors again.
