@@ -78,7 +78,8 @@
       "+test=rsmark_stale",
       "+test=rs_smp_full",
       "+test=cov_pending",
-      "+test=status_reset"
+      "+test=status_reset",
+      "+test=command_reset"
     ],
     "timescale": "1ns/1ps"
   },

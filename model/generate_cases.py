@@ -1244,6 +1244,49 @@ def run_status_reset():
     return builder
 
 
+
+def run_command_reset():
+    position = 1
+    builder = RunBuilder('command_reset', position, 191, 0)
+    configuration = (model.encode_frame(1, 1, 1, 0xF, 1), 0)
+    builder.write(model.REG_PLACEMENT, position)
+    builder.write(model.REG_FRAME, configuration[0])
+    builder.write(model.REG_RS_MASK, configuration[1])
+
+    # Each crossing write meets a two-cycle core reset offset cycles after the core takes it and
+    # before the ring side sees the acknowledge. A STATUS read after each APPLY trial shows the node
+    # unplaced with nothing pending.
+    trials = [('apply', offset) for offset in (3, 6, 10, 15, 21, 28)]
+    trials += [('prj', 3), ('prj', 15), ('clear', 3), ('clear', 15)]
+    for kind, offset in trials:
+        if kind == 'apply':
+            end = builder.write(model.REG_APPLY, 60)
+        elif kind == 'prj':
+            word = builder.junk(128)
+            builder.write(model.REG_PRJ_ADDR, offset)
+            for part in range(3):
+                builder.write(model.REG_PRJ_DATA0 + part, (word >> (32 * part)) & 0xFFFFFFFF)
+            end = builder.write(model.REG_PRJ_DATA3, word >> 96)
+        else:
+            end = builder.write(model.REG_CLEAR, 0)
+        fall = builder.effect(end) + offset
+        builder.stimulus.resets[position] += [(fall, 0), (fall + 2, 1)]
+        if kind == 'apply':
+            builder.read_at(model.REG_STATUS, fall + model.STATUS_QUIET * RING_PERIOD + 100)
+        builder.ring_wait(fall + 300)
+
+    # The SLOT frame of slot 60 finds the node unplaced, and only a new APPLY places it again
+    cycle = builder.ring_cursor * RING_PERIOD + 300
+    slot_header(builder, 60, cycle)
+    builder.read_at(model.REG_STATUS, cycle + model.STATUS_QUIET * RING_PERIOD + 100)
+    builder.ring_wait(cycle + model.STATUS_QUIET * RING_PERIOD + 400)
+    end = builder.write(model.REG_APPLY, 61)
+    builder.read_at(model.REG_STATUS, builder.effect(end) + model.STATUS_QUIET * RING_PERIOD + 100)
+    # The model calls an APPLY near a core reset undefined.
+    builder.model_overrides['CROSSING_MARGIN'] = 0
+    finish(builder, builder.ring_cursor * RING_PERIOD + 300)
+    return builder
+
 RUNS = {
     'workload': run_workload,
     'idle': run_idle,
@@ -1263,6 +1306,7 @@ RUNS = {
     'rs_smp_full': run_rs_smp_full,
     'cov_pending': run_cov_pending,
     'status_reset': run_status_reset,
+    'command_reset': run_command_reset,
 }
 
 

@@ -584,6 +584,24 @@ module irc_node_tb;
     end
   end
 
+  // COMMAND CROSSING
+  // Each rise of command_request is one ring write of APPLY, PRJ_DATA3 or CLEAR, and the core takes
+  // it at most once, also when a core reset falls between the take and the drop of the request.
+  // The rise is seen at a falling edge of clk, at least two cycles before the core can take it.
+  int   command_takes = 0;
+  logic command_request_last = 0;
+
+  always @(negedge clk) begin
+    if (dut.u_cfg_cdc.command_request === 1'b1 && command_request_last !== 1'b1)
+      command_takes = 0;
+    if (dut.u_cfg_cdc.command_taken === 1'b1) begin
+      command_takes++;
+      if (command_takes == 2)
+        violation("cycle", $rtoi($realtime / period - 1.0), "ring command taken more than once by the core");
+    end
+    command_request_last = dut.u_cfg_cdc.command_request;
+  end
+
   // WATCHDOG
   task automatic run_watchdog();
     #(period * (1 + (core_cycles > 20 * ring_cycles ? core_cycles : 20 * ring_cycles) + WATCHDOG_MARGIN));
