@@ -36,6 +36,24 @@ module crossing_rules;
     end
   end
 
+  // COMMAND CROSSING
+  // Each rise of command_request is one ring write of APPLY, PRJ_DATA3 or CLEAR, and the core takes
+  // it at most once, also when a core reset falls between the take and the drop of the request.
+  // The rise is seen at a falling edge of clk, at least two cycles before the core can take it.
+  int   command_takes = 0;
+  logic command_request_last = 0;
+
+  always @(negedge irc_node_tb.clk) begin
+    if (irc_node_tb.dut.u_cfg_cdc.command_request === 1'b1 && command_request_last !== 1'b1)
+      command_takes = 0;
+    if (irc_node_tb.dut.u_cfg_cdc.command_taken === 1'b1) begin
+      command_takes++;
+      if (command_takes == 2)
+        irc_node_tb.violation("cycle", $rtoi($realtime / irc_node_tb.period - 1.0), "ring command taken more than once by the core");
+    end
+    command_request_last = irc_node_tb.dut.u_cfg_cdc.command_request;
+  end
+
 endmodule
 
 bind irc_node_tb crossing_rules u_crossing_rules ();
