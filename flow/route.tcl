@@ -17,9 +17,10 @@ report_stage global_route
 # SETUP ON GLOBAL ROUTES
 # The routed clock and signal wires replace the placement estimates, so setup is repaired once more, with the
 # router following each change.
+# Buffer removal under the incremental router left an edge usage of 65535 (GRT-0228) and stopped the stage.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 # The incremental router stops on any overflow that the new buffers leave; it is reported and left to the
 # detailed router instead
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_route_congestion_repaired.rpt
