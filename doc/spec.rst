@@ -385,7 +385,8 @@ keeps the contents of all SRAMs and the ring's shadows. The node rejoins after
 an APPLY at the next SLOT frame of the APPLY's target slot. A crossing write
 made while the core is in reset waits and is taken once the core leaves reset.
 STATUS bit 20 stays set until then. A crossing write that the core took before
-the reset is not taken again after it.
+the reset is not taken again after it. A PRJ word that still waits for its
+write at the start of a disabled slot is lost if a core reset begins first.
 
 A ring reset alone clears the shadows, any partly received packet and the ring
 side of the crossing. The core keeps running on its active and pending sets.

@@ -38,7 +38,8 @@ workload = "test=workload"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
 
-# Release 1.1 at full load: 34.64 mW in release 1.0.1, of which 15 mW are the five SRAMs at 3 mW each
+# Power goal at full load: release 1.0.1's 34.64 mW less 10% of its standard-cell power (18.515 mW); 15 mW are
+# the five SRAMs at 3 mW each
 [[goal]]
 figure = "power_mw"
 max = 32.8
@@ -70,4 +71,4 @@ reason = "command word held stable from the request until the acknowledge; the c
 scheme = "qualified"
 from = ["u_cfg_cdc.u_status_held.q"]
 to = ["u_cfg_cdc.u_ring_status.q"]
-reason = "status snapshot held stable from the request until the acknowledge; the ring side copies it on the synchronized request"
+reason = "status snapshot held stable from the core's acknowledge until the ring side drops its request, a core reset included; the ring side copies it on the synchronized acknowledge"
