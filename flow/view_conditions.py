@@ -23,7 +23,7 @@ if arguments.item == "loads":
 
 slews = []
 for pin in re.finditer(r'pin\("(chain_out_[^"]+)"\) \{(.*?)\n    \}', text, re.S):
-    for table in re.finditer(r"(?:rise|fall)_transition\(template_1\) \{\s*index_1\(\"([^\"]+)\"\);\s*"
+    for table in re.finditer(r"(?:rise|fall)_transition\(template_\d+\) \{\s*index_1\(\"([^\"]+)\"\);\s*"
                              r"values\(\"([^\"]+)\"\);", pin.group(2)):
         points = [float(value) for value in table.group(1).split(",")]
         values = [float(value) for value in table.group(2).split(",")]
