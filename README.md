@@ -14,30 +14,21 @@ factor broadcast by the root and adds the result into the chain. It runs at
 
 The final database of `make signoff` from an empty build folder at commit bab6223 (release 1.0.1), RTL of commit f2884ee (`runs/release.rst`).
 
-The design is **signed off**. **Release 1.0.1** is the design of commit
-bab6223. `make signoff THREADS=8` ran at that commit in a clean clone with an
-empty build folder: it built every stage from synthesis through the ECO,
-threshold-voltage and finish stages, wrote the views, and ran `signoff run
-signoff/irc_node.toml --record`, which gave SIGNOFF PASS in both modes at every
-corner, and every project check, all of which passed. The run took
-4 hours 13 minutes at 8 threads (`runs/release.rst`). A second such build of the
-same commit gave the same figures, and `signoff run signoff/irc_node.toml
---release` on its database gave SIGNOFF PASS (29 passed, nothing pending).
-`signoff/pending` is empty.
-
-**Release 1.1** (power recovery) is in progress and not signed off. Its aim is
-full-load standard-cell power at most 16.66 mW (10% below 1.0.1's 18.515 mW)
-on the same footprint and timing. The analysis of the 1.0.1 layout and the
-trials are in `runs/power-recovery.rst`. Three changes are committed: the
-clock tree has no dummy loads, each clock gate (ICGx5) drives its leaf buffers
-without the BUFx16f root that the tree builder put below it, and the leaf
-buffers are sized for their load. The projection lanes keep their residual
-operand for the whole element (RTL, reviewed). On estimates before routing,
-the clock changes take 2.04 mW (11.5%) off the clock-tree database of 1.0.1
-and lower the mean insertion at SS from 312.3 to 301.5 ps, and the operand
-order takes 0.19 mW off the placed netlist. The routed database of 1.1, its
-sign-off and its power reports do not exist yet, so the README's targets
-table still gives release 1.0.1.
+**Status.** Release 1.0.1 (commit bab6223) is the last signed-off design
+(`runs/release.rst`). The tree now holds seven RTL repairs (D1 to D7 of the
+design review), each with a directed run that fails before it
+(`runs/repairs.rst`, `tb/directed_runs`), the floorplan check that reads
+routed wires and holds the grid to its stated layers, and the clock tree of
+1.0.1 (the release 1.1 clock-tree power changes run at commit d79efef). Its
+layout is **not signed off**: `make signoff THREADS=8` from an empty folder at
+f84b0b8, resumed after two flow fixes (84e6c2e, 7c9b69e), gave SIGNOFF FAIL on
+`chain_in` hold at FF (-1.3 ps, 7 endpoints) and one port register's skew
+(54.7 ps at SS, limit 50), with the power goal open (34.44 mW against 32.8),
+and `make chain-window` fails. Every other sign-off and project check passed.
+`signoff run --release` was not run. The power grid keeps M5 straps, listed
+open against power on M8 and M9 alone. Each open item stands in
+`signoff/pending`. The targets table below and the integration notes still
+give release 1.0.1.
 
 Since release 1.0 (commit df2b6c7) the layout, RTL, constraints (but for one
 comment) and sign-off configuration are unchanged, and the rebuilt database gives the same
