@@ -156,9 +156,11 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sha
 
 # THRESHOLD-VOLTAGE SWAPS ON THE ECO'S WIRES
 # The last setup, hold and chain_in misses on the extracted wires of the ECO's route; no routing follows
-export VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD
+VT_VARS = VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD CHAIN_IN_FLOOR_SETUP CHAIN_IN_FLOOR_HOLD \
+  CHAIN_LEAD_MARGIN CHAIN_OUT_VT_MARGIN PORT_SKEW_VT_LIMIT
+export $(VT_VARS)
 $(STAMP_DIR)/vt_swap.sha: $(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC),VT_SETUP_MARGIN VT_HOLD_MARGIN CHAIN_IN_WINDOW_SETUP CHAIN_IN_WINDOW_HOLD CLOCK_SLEW_TARGET)
+	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/common.tcl flow/extract.tcl flow/vt_swap.tcl $(FUNC_SDC) $(CHAIN_SDC),$(VT_VARS) CLOCK_SLEW_TARGET CHAIN_OUT_REGISTERS)
 
 $(BUILD_DIR)/5_4_vt_swap.odb: $(STAMP_DIR)/vt_swap.sha
 	$(call run,EXTRACT_DB=$(BUILD_DIR)/5_3_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_3_eco.spef $(OPENROAD_RUN) flow/extract.tcl,$(LOG_DIR)/5_4_extract.log)

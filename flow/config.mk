@@ -125,6 +125,16 @@ VT_SETUP_MARGIN = 2
 VT_HOLD_MARGIN  = 1
 CHAIN_IN_WINDOW_SETUP = 11
 CHAIN_IN_WINDOW_HOLD  = 1
+# A register that cannot reach both window figures is held to these, on sign-off's side of zero: on the repaired
+# layout this stage's figures read hold 0.9 ps under sign-off's and setup 0.3 ps over it
+CHAIN_IN_FLOOR_SETUP  = 3
+CHAIN_IN_FLOOR_HOLD   = 0.5
+# The chain_out launch is slowed until each derived chain_in lead is this far under the constraints' figure,
+# keeping this much chain_out setup slack at SS
+CHAIN_LEAD_MARGIN   = 1
+CHAIN_OUT_VT_MARGIN = 4
+# Port registers further ahead of the mean than this get slower clock cells above them (sign-off allows 50 ps)
+PORT_SKEW_VT_LIMIT  = 45
 
 # FINISH
 # One set a Vt, since a filler must match the implant of its neighbours
