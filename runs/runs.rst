@@ -454,3 +454,13 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 75,978
      - 11,194
+   * - `Repairs <repairs.rst>`_, repaired layout
+     - f84b0b8
+     - ``make signoff`` from an empty folder at f84b0b8, resumed after two flow fixes: sign-off FAIL (``chain_in`` hold at FF, one port register's skew)
+     - +3.0
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - 73,999
+     - 11,558
