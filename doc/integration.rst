@@ -2,17 +2,16 @@ Integration notes
 =================
 
 The chip places ``irc_node`` 64 times, as four chains of sixteen. Each copy is
-the same hard macro, 195.264 x 163.08 um, and only its ring registers tell the
+the same hard macro, 195.912 x 163.62 um, and only its ring registers tell the
 copies apart. These notes are for the integrator. They say how copies are
 joined and configured, and which figures of the macro the chip's own timing,
 grid and test must respect.
 
 Every figure names the run it comes from. "Final" is the database of ``make
-signoff`` at commit df2b6c7 (RTL f2884ee) and its hand-off views from ``make
-views``, on which sign-off passed (run record Sixth pass). "Views 1.0.1" are
-the views of release 1.0.1, written from that same layout, and "flat" is
-``make check-hop-flat`` on its netlist and extracted wires (run record Hop
-views).
+signoff`` on the repaired RTL (commit f84b0b8), built from an empty folder and
+closed by the threshold-voltage stage of commit 443c7de, and its hand-off views
+from ``make views`` (run record Repairs). "Flat" is ``make check-hop-flat`` on
+its netlist and extracted wires.
 
 Joining a chain
 ---------------
@@ -191,7 +190,7 @@ Clocks and boundary timing
 
 ``clk`` enters on the east edge, on M4 at 35.48 um from the south edge,
 between the broadcast and chain pins. ``ring_clk`` enters on the north edge,
-on M5 at 30.20 um from the west edge. The 49 ``chain_out`` registers hang on
+on M5 at 30.30 um from the west edge. The 49 ``chain_out`` registers hang on
 a short, ungated branch near the ``clk`` pin, ahead of the balanced tree,
 because ``chain_out`` is timed from the clock pin with 350 ps of its 1 ns
 inside the node. Every other port is timed against the mean clock arrival at
@@ -206,34 +205,34 @@ the registers.
      - FF
      - Source
    * - mean clock arrival, as sign-off's ``clocks`` check takes it
-     - 289.4 ps
-     - 228.7 ps
-     - 197.5 ps
+     - 290.7 ps
+     - 229.9 ps
+     - 198.5 ps
      - final, sign-off ``clocks``
    * - earliest register (``chain_out`` branch), nominal
-     - 128.0 ps
-     - 93.8 ps
-     - 74.5 ps
+     - 132.7 ps
+     - 96.8 ps
+     - 76.3 ps
      - final, nominal model, ``min_clock_tree_path``, rising edge
    * - latest register, nominal
-     - 361.2 ps
-     - 288.7 ps
-     - 252.4 ps
+     - 366.6 ps
+     - 290.7 ps
+     - 252.9 ps
      - final, nominal model, ``max_clock_tree_path``, rising edge
    * - earliest ``chain_out`` change after the ``clk`` pin, into 10 fF
-     - 226.3 to 239.5 ps
-     - 162.9 to 169.8 ps
-     - 126.3 to 130.5 ps
-     - views 1.0.1, early Liberty
+     - 228.1 to 239.5 ps
+     - 165.2 to 171.2 ps
+     - 128.2 to 131.8 ps
+     - final views, early Liberty, at 10 fF
    * - ``chain_in`` hold after the ``clk`` pin, largest
-     - 91.9 ps
-     - 87.4 ps
-     - 85.8 ps
-     - views 1.0.1, Liberty
+     - 92.0 ps
+     - 87.3 ps
+     - 89.3 ps
+     - final views, Liberty
    * - ``chain_in`` lead *L* derived from the tree at a 10 fF hop
-     - 61.4 ps
-     - 73.3 ps
-     - 83.5 ps
+     - 60.8 ps
+     - 72.1 ps
+     - 82.7 ps
      - final, ``checks/chain_in_window.tcl``
    * - ``chain_in`` minimum input delay in the SDC
      - -62 ps
@@ -241,17 +240,18 @@ the registers.
      - -84 ps
      - ``constraints/irc_node_chain_in.sdc``
    * - ``chain_in`` pin capacitance
-     - 0.68 to 1.29 fF
-     - 0.71 to 1.33 fF
-     - 0.76 to 1.38 fF
+     - 0.67 to 1.25 fF
+     - 0.70 to 1.28 fF
+     - 0.74 to 1.33 fF
      - final, Liberty
 
-The ``ring_clk`` mean arrival is 140.8 ps at SS, 106.4 ps at TT and 88.3 ps at
+The ``ring_clk`` mean arrival is 140.9 ps at SS, 106.4 ps at TT and 88.2 ps at
 FF (final, sign-off ``clocks``).
 
 The ``chain_out`` launch stands four delay cells later than the tree first
-built it, which widens the ``chain_in`` window of the next node. The earliest
-register therefore arrives later than the 100 to 120 ps of the plan.
+built it, and the threshold-voltage stage makes one of them and both branch
+buffers slower, which widens the ``chain_in`` window of the next node. The
+earliest register therefore arrives later than the 100 to 120 ps of the plan.
 
 The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
 within 25 ps of each other, in either direction and at every corner. This is
@@ -263,13 +263,13 @@ lighter hop switches earlier and spends part of the allowance. The leads in the
 SDC must be at least the derived ones, which ``make chain-window`` checks. The
 ``ring_clk`` pins of adjacent nodes take the same 25 ps.
 
-The SDC's leads are the derived ones rounded up to the next picosecond, 0.5
-to 0.7 ps above them on the final database. A change that launches
-``chain_out`` earlier fails ``make chain-window`` until the leads in the SDC
-are raised. The window check is harsher than the hop itself: its minimum
-input delay counts from the early, derated arrival of the reference register
-(183.4 ps at FF against a mean of 197.5 ps), so it reads +3.2 ps at FF where
-the flat hop reads +13.3 ps (Chain hop below).
+The threshold-voltage stage slows the ``chain_out`` launch until each derived
+lead is at least 1 ps under the SDC's, which leaves 1.2 to 1.9 ps in hand on
+the final database. A change that launches ``chain_out`` earlier fails ``make
+chain-window`` until the leads in the SDC are raised. The window check is
+harsher than the hop itself: its minimum input delay counts from the early,
+derated arrival of the reference register, so it reads +1.1 ps at FF where the
+flat hop reads +12.7 ps (Chain hop below).
 
 The budgets outside the node, in the functional mode, are:
 
@@ -331,7 +331,7 @@ and ``flow/view_liberty.py`` writes those figures into the model's arcs.
      - a step, the harshest for hold
    * - Input edge of the setup arcs
      - the slowest edge of the node's own ``chain_out`` outputs into the 10 fF
-       of the port budgets: 62.0 ps at SS, 40.3 ps at TT, 28.9 ps at FF. Every
+       of the port budgets: 62.0 ps at SS, 40.3 ps at TT, 29.0 ps at FF. Every
        data input carries it as ``max_transition``
    * - The two reset inputs
      - their only arcs are the one-cycle bounds of the reset synchronizers,
@@ -350,39 +350,39 @@ where the nominal model gives one table for both.
      - TT
      - FF
    * - ``chain_in`` hold
-     - +19.0 to +20.7 ps
-     - +14.9 to +15.9 ps
-     - +12.6 to +13.4 ps
+     - +19.9 to +21.3 ps
+     - +15.6 to +16.2 ps
+     - +13.1 to +13.5 ps
    * - ``chain_in`` setup
-     - +29.3 to +34.3 ps
-     - +21.1 to +24.7 ps
-     - +16.6 to +19.0 ps
+     - +30.1 to +37.6 ps
+     - +21.8 to +27.0 ps
+     - +17.2 to +20.4 ps
    * - ``chain_out`` early clock-to-output
-     - -35.3 to -21.2 ps
-     - -23.7 to -14.5 ps
-     - -17.1 to -11.0 ps
+     - -36.4 to -22.4 ps
+     - -24.3 to -15.3 ps
+     - -17.6 to -11.4 ps
    * - ``chain_out`` late clock-to-output
-     - +11.5 to +23.6 ps
-     - +8.3 to +16.1 ps
-     - +6.4 to +11.9 ps
+     - +11.9 to +23.9 ps
+     - +8.6 to +16.3 ps
+     - +6.6 to +12.0 ps
    * - every port, hold
-     - +3.6 to +28.9 ps
-     - +2.8 to +21.6 ps
-     - +2.4 to +17.9 ps
+     - +3.5 to +25.6 ps
+     - +2.7 to +19.2 ps
+     - +2.3 to +15.8 ps
    * - every port, setup
-     - +18.0 to +49.7 ps
-     - +11.4 to +35.5 ps
-     - +7.6 to +26.4 ps
+     - +18.0 to +46.5 ps
+     - +11.4 to +33.1 ps
+     - +7.6 to +25.0 ps
    * - every port, early clock-to-output
-     - -132.4 to -17.8 ps
-     - -89.6 to -12.8 ps
-     - -65.5 to -9.7 ps
+     - -130.3 to -18.0 ps
+     - -88.7 to -12.8 ps
+     - -65.0 to -9.7 ps
    * - every port, late clock-to-output
-     - +8.1 to +41.9 ps
-     - +5.9 to +29.8 ps
-     - +4.6 to +23.1 ps
+     - +8.5 to +42.8 ps
+     - +6.1 to +30.5 ps
+     - +4.8 to +23.8 ps
 
-Figures are from the views 1.0.1 (``build/irc_node/views_model``).
+Figures are from the final views (``build/irc_node/views_model``).
 ``make check-views`` times every arc again on the routed database with the
 views' SPEF and fails where a view is kinder than that timing by more than
 0.01 ps, the rounding of the Liberty text.
@@ -407,44 +407,44 @@ two nodes on the views.
      - Views, 10 fF
      - Views, pin alone
    * - setup at SS
-     - +354.8 ps
-     - +384.9 ps
-     - +351.8 ps
-     - +372.5 ps
+     - +340.6 ps
+     - +371.4 ps
+     - +337.2 ps
+     - +357.8 ps
    * - hold at SS
-     - +115.8 ps
-     - +85.5 ps
-     - +105.7 ps
-     - +84.0 ps
+     - +122.5 ps
+     - +92.3 ps
+     - +113.1 ps
+     - +90.6 ps
    * - hold at TT
-     - +50.0 ps
-     - +31.1 ps
-     - +43.1 ps
-     - +30.0 ps
+     - +54.7 ps
+     - +36.2 ps
+     - +47.8 ps
+     - +35.0 ps
    * - hold at FF
-     - +13.3 ps
-     - -0.3 ps
-     - +8.4 ps
-     - -1.1 ps
+     - +12.7 ps
+     - -1.6 ps
+     - +7.0 ps
+     - -2.6 ps
 
 "10 fF" is the hop wire and the next node's pin together, and "pin alone" is
 that pin with no wire. The broadcast and ring hops, with the pin alone, hold
-at least 21.6 ps in every case (flat). The views read every hop harsher than
-the flat netlists, by up to 15.3 ps, which ``make check-hop-agreement`` holds
+at least 24.7 ps in every case (flat). The views read every hop harsher than
+the flat netlists, by 1.0 to 15.3 ps, which ``make check-hop-agreement`` holds
 to 20 ps, because their setup and hold arcs are single figures taken at the
 harshest input edge.
 
 Each ``chain_out`` to ``chain_in`` hop of the chip must carry at least 10 fF,
 wire and pin together. On M4, at the kit's 0.189 fF/um, that is at least
-49.2 um of wire for the lightest ``chain_in`` pin (0.68 fF at SS) and 45.5 um
-for the heaviest (1.38 fF at FF), so the chip routes every chain hop with at
+49.4 um of wire for the lightest ``chain_in`` pin (0.67 fF at SS) and 45.9 um
+for the heaviest (1.33 fF at FF), so the chip routes every chain hop with at
 least 50 um of M4 or the same capacitance on another layer. The straight hop
 across the 4 um gap between two nodes is about 0.8 fF.
 
 A lighter hop switches the upstream output earlier. With the pin alone the
-hop misses hold at FF by 0.3 ps with 25 ps of skew, since the 10 fF carry
-13.6 ps of hold at FF (18.9 ps at TT and 30.3 ps at SS). Such a hop closes
-only if the ``clk`` pins of the two nodes are at most 24.7 ps apart.
+hop misses hold at FF by 1.6 ps with 25 ps of skew, since the 10 fF carry
+14.3 ps of hold at FF (18.5 ps at TT and 30.2 ps at SS). Such a hop closes
+only if the ``clk`` pins of the two nodes are at most 23.4 ps apart.
 
 Scan
 ----
@@ -463,16 +463,16 @@ inverted.
      - Clock
      - Flops
      - Output
-   * - 0 to 4
-     - ``scan_in[4:0]``, ``scan_out[4:0]``
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 1,442 each
-     - as shifted in
-   * - 5 to 7
-     - ``scan_in[7:5]``, ``scan_out[7:5]``
-     - ``clk``
-     - 1,441 each
+     - 1,447 each
      - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 1,446
+     - as shifted in
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
@@ -515,10 +515,10 @@ chip's grid connects to them from above.
 
 The static drop limit of the specification is 3% on each rail, from the chip's
 supply to every cell, with 3 mW for each SRAM. The node's share is what its own
-grid drops from the straps: 1.86% on VDD (13.0 mV) and 1.89% on VSS (13.2 mV)
+grid drops from the straps: 2.21% on VDD (15.5 mV) and 2.20% on VSS (15.4 mV)
 at TT with the workload's activity (final, sign-off ``ir``), with every strap
 held at the supply along its length. The chip's grid down to the straps must
-therefore drop no more than 1.14% on VDD and 1.11% on VSS at each node.
+therefore drop no more than 0.79% on VDD and 0.80% on VSS at each node.
 
 .. list-table::
    :header-rows: 1
@@ -527,19 +527,19 @@ therefore drop no more than 1.14% on VDD and 1.11% on VSS at each node.
      - Figure
      - Source
    * - full load at TT, standard cells
-     - 18.52 mW
+     - 18.31 mW
      - final, ``make power-ratios`` on the routed database with extracted wires
    * - idle at TT, standard cells
-     - 2.12 mW (11.5% of full load)
+     - 2.16 mW (11.8% of full load)
      - as above
    * - partial load at TT, standard cells
-     - 6.45 mW (34.9% of full load)
+     - 6.41 mW (35.0% of full load)
      - as above
    * - full load at TT, SRAMs at 3 mW each
-     - 34.64 mW
+     - 34.43 mW
      - final, sign-off ``power``
    * - full load at SS, SRAMs at 3 mW each
-     - 32.74 mW (standard cells 16.87 mW)
+     - 32.61 mW (standard cells 16.74 mW)
      - final, ``make power-ratios``
 
 Full load is the tail's workload. Fifteen of the sixteen nodes never run the

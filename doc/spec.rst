@@ -513,9 +513,9 @@ The outline is sized from the synthesized netlist: the core area is the
 standard-cell area plus the five macros, divided by the starting utilization of
 54%, at an aspect ratio of 1.2:1. The synthesis buffers that the floorplan
 removes are left out, and flops count at the area of their scan twins. For the
-netlist of commit 0e9ee74 this is (9,456 + 7,326) um2 / 0.54 = 31,078 um2, a
-core of 193.1 x 160.9 um inside a die of 195.3 x 163.1 um, and 54.4% at global
-placement. The floorplan script recomputes it from every synthesis.
+netlist of the repaired RTL (commit f84b0b8) this is (9,585 + 7,326) um2 / 0.54
+= 31,316 um2, a core of 193.8 x 161.5 um inside a die of 195.9 x 163.6 um, and
+54.4% at global placement (run record Repairs). The floorplan script recomputes it from every synthesis.
 
 The macros follow the data flow. PRJ, FAC and SMP stand along the north edge,
 flush with it, from west to east, mirrored (MY) so that their pins face east

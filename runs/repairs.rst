@@ -199,5 +199,96 @@ SLVT share 9.1%, utilization 60.4%, floorplan check on the final database,
 ``check-hop-flat`` (+8.0 ps), ``check-hop-agreement``, power ratios (full
 load 18.314 mW, idle 2.165 mW or 11.8%, partial 6.416 mW or 35.0%).
 
-``signoff run --release`` was not run, since sign-off failed. The integration
-notes' figures and the views' margins are not yet updated from this database.
+``signoff run --release`` was not run, since sign-off failed.
+
+Closing the layout
+------------------
+
+The three misses had one cause each, read off the paths of the final
+database in an STA session with sign-off's per-corner leads:
+
+- The derived ``chain_in`` leads were over the constraints' because one
+  output, ``chain_out_data[47]``, changed at 248.5 ps at SS where the other 48
+  changed from 251.6 ps on, while every ``chain_out`` output still had 14.1 to
+  24.0 ps of setup at SS. The launch could move later.
+- The seven hold misses at FF were registers whose window (SS setup and FF
+  hold together) was 9.4 to 14.0 ps, with 11.8 to 15.3 ps of setup at SS to
+  give. The threshold-voltage stage had refused them every slower step, since
+  it kept the window check's 11 ps of setup.
+- The early port register, ``u_whiten.g_lane[2].accumulator[0]``, is the
+  head of scan chain 0 and a port register only through ``scan_in[0]``. The
+  clock tree gives delay cells to registers behind data ports alone, so it had
+  none.
+
+The fix is in the threshold-voltage stage (commit 443c7de), which changes
+only threshold voltages, keeps every wire and needs no routing: the
+``chain_out`` launch cells are slowed until each derived lead is 1 ps under
+the constraints' figure; port registers more than 45 ps ahead of the mean get
+slower clock cells above them; and each ``chain_in`` register takes, one at a
+time, the swap among its hold buffers and the other cells that drive it alone
+that gains the most for its cost, first toward the window figures and then
+to floors of 3 ps setup and 0.5 ps hold. The stage's report::
+
+    VT_REPORT chain_out launch before: leads slow 67.1 fast 84.5 ps, chain_out setup 14.1 ps
+    VT_REPORT chain_out launch after 3 steps (chain_out_clock_delay_2 BUFx2_ASAP7_75t_L,
+      chain_out_clock_buffer_0 BUFx16f_ASAP7_75t_L, chain_out_clock_buffer_1 BUFx16f_ASAP7_75t_L):
+      leads slow 60.7 fast 82.6 ps against slow 62 typical 74 fast 84, chain_out setup 6.0 ps
+    VT_REPORT early port register u_whiten.g_lane[2].accumulator[0]$_DFF_P_: offsets -41.3 -29.4 ps
+    VT_REPORT chain_in hold buffers changed by a threshold voltage: 32 steps
+    VT_REPORT chain_in swapped: slow setup 3.1, fast hold 0.4, slow hold 77.4 ps
+
+The early register's leaf buffer went from SLVT to RVT and the buffer above
+it from SLVT to LVT. The stage ran first as a trial on a copy of the ECO
+database, and the same figures came out of ``make signoff THREADS=8`` resumed
+at 443c7de in a copy of the repaired layout's folder: every stage up to the
+ECO kept its stamps, and the threshold-voltage stage, finish, views, sign-off
+and the project's checks ran again (16:32 to 17:32). A sign-off run at
+b5890aa, with the two pending rows that no longer failed removed, gave the
+verdict below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, final database)
+     - Repaired layout
+     - After the closure
+   * - setup at SS, worst
+     - +3.0 ps (``chain_in_data[35]``)
+     - +2.8 ps (``chain_in_valid``)
+   * - hold at FF, worst
+     - -1.3 ps (7 endpoints)
+     - +1.1 ps (``chain_in_data[11]``)
+   * - ``chain_out`` setup at SS
+     - +14.1 ps
+     - +6.0 ps
+   * - port skew at SS
+     - 54.7 ps
+     - 41.3 ps
+   * - derived leads at SS, TT, FF
+     - 67.1, 75.9, 84.5 ps
+     - 60.8, 72.1, 82.7 ps
+   * - power at TT (sign-off)
+     - 34.44 mW
+     - 34.43 mW
+
+Sign-off of the first run failed only on the pending rows ``irc_node:slack``
+and ``irc_node:clocks``, under which nothing failed any more. Every other
+check kept its figures (drc, lvs, routing, ir 2.21%, equiv, gatesim, bench,
+coverage 97.56% and 97.0%, mutants 90% and 90%).
+
+Project checks of that run: ``make chain-window`` fails at SS alone, on
+setup 2.8 ps against its 10 ps margin; the leads and the hold pass at every
+corner. The register windows run from 4.3 ps (``chain_in_valid``), so no swap
+can meet both figures; widening them needs smaller leads in the constraints,
+paid for with ``chain_out`` setup, and the leads enter the flow at the clock
+tree, so that is a new layout from the clock-tree stage. Passed: four-state
+reset, scan shift (9 chains), SLVT share 9.1%, utilization 60.4%, the
+floorplan check, ``check-views``, ``check-hop`` (chain hold at FF +7.0 ps at
+10 fF), ``check-hop-flat`` (+12.7 ps), ``check-hop-agreement``, power ratios
+(full load 18.308 mW, idle 2.161 mW or 11.8%, partial 6.411 mW or 35.0%).
+
+Left as it is: the comment above the leads in the ``chain_in`` constraints
+still gives release 1.0.1's derived leads (61.4, 73.3 and 83.5 ps). The file
+is an input of the clock-tree stage, so a change to it builds the layout again
+from there; it waits for the next layout. ``signoff run --release`` was not
+run, since the power goal stays open and the release bars allow nothing open.

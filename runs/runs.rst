@@ -464,3 +464,13 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 73,999
      - 11,558
+   * - `Repairs <repairs.rst>`_, closing the layout
+     - f84b0b8
+     - ``make signoff`` resumed at 443c7de from the threshold-voltage stage in a copy of the repaired layout's folder; sign-off OPEN at b5890aa (power goal listed)
+     - +2.8
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 73,999
+     - 11,558

@@ -7,11 +7,11 @@ irc_node,core_area_um2,31283.2
 irc_node,die_area_um2,32055.1
 irc_node,excepted_endpoints,956
 irc_node,exceptions,15
-irc_node,hold_slack_ns,-0.001326
+irc_node,hold_slack_ns,0.001117
 irc_node,max_delays_ns,1
 irc_node,period_ns,1
-irc_node,power_mw,34.4376
-irc_node,setup_slack_ns,0.002999
+irc_node,power_mw,34.4289
+irc_node,setup_slack_ns,0.002822
 irc_node,synth_cells,63210
 irc_node,timed_endpoints,50948
 irc_node,wire_length_um,489540

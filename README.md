@@ -12,106 +12,102 @@ factor broadcast by the root and adds the result into the chain. It runs at
 
 ![Routed node of the final database: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
 
-The final database of `make signoff` from an empty build folder at commit bab6223 (release 1.0.1), RTL of commit f2884ee (`runs/release.rst`).
+The final database of the repaired design: `make signoff` from an empty build folder at commit f84b0b8, closed by the threshold-voltage stage of commit 443c7de (`runs/repairs.rst`).
 
-**Status.** Release 1.0.1 (commit bab6223) is the last signed-off design
-(`runs/release.rst`). The tree now holds seven RTL repairs (D1 to D7 of the
-design review), each with a directed run that fails before it
-(`runs/repairs.rst`, `tb/directed_runs`), the floorplan check that reads
-routed wires and holds the grid to its stated layers, and the clock tree of
-1.0.1 (the release 1.1 clock-tree power changes run at commit d79efef). Its
-layout is **not signed off**: `make signoff THREADS=8` from an empty folder at
-f84b0b8, resumed after two flow fixes (84e6c2e, 7c9b69e), gave SIGNOFF FAIL on
-`chain_in` hold at FF (-1.3 ps, 7 endpoints) and one port register's skew
-(54.7 ps at SS, limit 50), with the power goal open (34.44 mW against 32.8),
-and `make chain-window` fails. Every other sign-off and project check passed.
-`signoff run --release` was not run. The power grid keeps M5 straps, listed
-open against power on M8 and M9 alone. Each open item stands in
-`signoff/pending`. The targets table below and the integration notes still
-give release 1.0.1.
-
-Since release 1.0 (commit df2b6c7) the layout, RTL, constraints (but for one
-comment) and sign-off configuration are unchanged, and the rebuilt database gives the same
-sign-off figures. What changed is the timing views and their checks
-(`runs/hop-views.rst`): each corner now has an early and a late Liberty that
-carry the block's derates, `make check-views` compares every port arc with the
-block's derated timing, `make check-hop-flat` times two copies of the final
-netlist joined flat as the reference for the hop between nodes, and the views
-must read every hop at least as harsh as the flat netlists. The comment on the
-`chain_in` leads in their SDC now gives the leads that the final layout
-derives.
-
-**RTL freeze.** The RTL was frozen at commit 49e81ec. Three RTL changes
-followed: two in the covariance write-back for its setup miss in the second
-pass (Design review, changes after freeze, C1), 7a3fc99 and 4563157, and one
-that keeps each covariance lane's own `first` and `split` registers, which
-synthesis had merged into one flop with 65 loads, the third pass's setup miss
-(C4), f2884ee.
+**Status.** The design holds seven RTL repairs (D1 to D7 of the design
+review), each with a directed run that fails before it (`runs/repairs.rst`,
+`tb/directed_runs`), the floorplan check that reads routed wires and holds the
+grid to its stated layers, and the clock tree of release 1.0.1. Its layout was
+built by `make signoff THREADS=8` from an empty folder at f84b0b8, resumed
+after two flow fixes (84e6c2e, 7c9b69e), and closed by a change of the
+threshold-voltage stage (443c7de) with the run resumed from that stage in a
+copy of the same folder. Sign-off on that database, run again at b5890aa once
+two pending rows no longer applied, gives **SIGNOFF OPEN**: every check
+passes and the power goal (34.43 mW against 32.8) stays open as listed. It is
+therefore **not signed off**. Of the project's own checks, `make chain-window`
+fails on its 10 ps setup margin at SS (2.8 ps); every other passes.
+`signoff run --release` was not run, since its bars allow nothing open. The
+power grid keeps M5 straps, listed open against power on M8 and M9 alone.
+Release 1.0.1 (commit bab6223, `runs/release.rst`) is the last design that
+gave SIGNOFF PASS.
 
 ## Targets and results
 
-Every figure comes from the run of `make signoff` from an empty build folder
-at commit bab6223 on the RTL of commit f2884ee (`runs/release.rst`): sign-off's own
-checks of that run, or the project's check named in the last column, run by
-the same target on the same database. Placement figures come from the flow
-reports of that run.
+Every figure comes from that run on the database closed at 443c7de: sign-off's
+own checks, or the project's check named in the last column, run by the same
+target on the same database. Placement figures come from the flow reports of
+the run from the empty folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | +2.2 ps (covariance write-back into `u_cov.write_data[204]`); TT +94.4, FF +138.3 | sign-off `slack` |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | +23.6 ps at SS, +14.8 at TT, +3.2 at FF (`chain_in_data[20]`) | sign-off `slack` |
-| Scan shift | setup and hold at 10 ns, `chain_out` timed from the clock pin | setup +839.0 ps at SS, hold +5.3 ps at FF | sign-off `slack` |
-| Port registers to the mean clock arrival | 50 ps | 41.6 ps at SS, 36.8 at TT, 38.2 at FF (566 port registers) | sign-off `clocks` |
-| Clock-pin slew | 60 ps at TT | 45.9 ps (12,024 clock pins) | sign-off `clocks` |
-| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps, the constraints' leads at least the derived ones | SS setup 13.4 ps; hold +99.2, +38.6, +3.2 ps; leads derived 61.4, 73.3, 83.5 ps against 62, 74, 84 | `checks/chain_in_window.tcl` |
+| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | +2.8 ps (`chain_in_valid`); TT +92.4, FF +138.2 | sign-off `slack` |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | +16.2 ps at SS, +9.4 at TT, +1.1 at FF (`chain_in_data[11]`) | sign-off `slack` |
+| `chain_out` from the clock pin | 650 ps outside, 10 fF | setup +6.0 ps at SS | sign-off `slack` |
+| Scan shift | setup and hold at 10 ns, `chain_out` timed from the clock pin | setup +847.6 ps at SS, hold +1.2 ps at FF | sign-off `slack` |
+| Port registers to the mean clock arrival | 50 ps | 41.3 ps at SS, 33.3 at TT, 30.0 at FF (566 port registers) | sign-off `clocks` |
+| Clock-pin slew | 60 ps at TT | 47.1 ps (12,066 clock pins) | sign-off `clocks` |
+| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps, the constraints' leads at least the derived ones | **missed**: SS setup 2.8 ps; hold +100.4, +39.9, +1.1 ps; leads derived 60.8, 72.1, 82.7 ps against 62, 74, 84 | `checks/chain_in_window.tcl` |
 | Throughput | at most 10.9 cycles per element | 8.000 (workload run) | sign-off `bench` |
 | Chain and broadcast latency | 4 and 3 cycles | 4 and 3 in every bench run | sign-off `bench` |
-| Placed cells | about 66,000 (plan revised after the second pass) | 64,923 placed; 73,538 routed with clock and hold buffers; 57,390 without buffers and ties | fifth pass placement; sign-off `size` |
-| Outline | 1.2:1, 54% starting utilization, die at most 32,200 um2 | 193.1 x 160.9 um core (1.200), die 31,844 um2; 54.3% at global placement, 54.5% with the scan chains stitched | fifth pass, flow reports; sign-off `goals` |
-| Routed utilization | | 60.5% of the core | `checks/utilization.py` |
-| SLVT share | at most 32% of cells | 9.3% of 73,538 cells | `checks/slvt_share.py` |
-| Static IR drop | at most 3% per rail | 1.89% on VSS (13.2 mV), 1.86% on VDD, with 3 mW a SRAM | sign-off `ir` |
-| Idle power | at most 15% of full load | 11.5% (2.123 of 18.515 mW) | `make power-ratios`, TT, extracted wires |
-| Partial-load power | at most 45% of full load | 34.9% (6.454 mW) | as above |
-| Full-load power at SS, 3 mW a SRAM | | 32.74 mW (standard cells 16.87 mW) | as above, at SS |
-| Full-load power at TT, sign-off | | 34.64 mW (workload run) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` fail the project's gate monitor | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 97.95% of lines, 97.61% of branches | sign-off `coverage` |
+| Placed cells | about 66,000 (plan revised after the second pass) | 62,632 at global placement; 73,999 routed with clock and hold buffers; 58,711 without buffers and ties | flow reports; sign-off `size` |
+| Outline | 1.2:1, 54% starting utilization, die at most 32,200 um2 | 193.8 x 161.5 um core (1.200), die 32,055 um2; 54.4% at global placement, 54.6% with the scan chains stitched | flow reports; sign-off `goals` |
+| Routed utilization | | 60.4% of the core | `checks/utilization.py` |
+| SLVT share | at most 32% of cells | 9.1% of 73,999 cells | `checks/slvt_share.py` |
+| Static IR drop | at most 3% per rail | 2.21% on VDD (15.5 mV), 2.20% on VSS, with 3 mW a SRAM | sign-off `ir` |
+| Idle power | at most 15% of full load | 11.8% (2.161 of 18.308 mW) | `make power-ratios`, TT, extracted wires |
+| Partial-load power | at most 45% of full load | 35.0% (6.411 mW) | as above |
+| Full-load power at SS, 3 mW a SRAM | | 32.61 mW (standard cells 16.74 mW) | as above, at SS |
+| Full-load power at TT, sign-off | goal 32.8 mW | **open**: 34.43 mW (workload run) | sign-off `power`, `goals` |
+| Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 97.56% of lines, 97.0% of branches | sign-off `coverage` |
 | DRC, LVS, routing | no marker beyond a stock block's | pass (0 router violations, 0 open nets) | sign-off `drc`, `lvs`, `routing` |
 | Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh` |
 | Four-state reset | no unknown control output | passes | `checks/four_state/run.sh` |
 | Timing views | no arc kinder than the block's derated timing | every port arc of the early and late Liberty at SS, TT and FF equal to the block's derated timing (within 0.01 ps), 88 items | `make check-views` |
-| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +13.3 ps at FF, +50.0 at TT, +115.8 at SS; setup +354.8 ps at SS with 300 ps of wire; with the next node's pin alone, reported only: hold -0.3 ps at FF | `make check-hop-flat` |
-| Chain hop on the views | met as flat, never kinder than flat | hold +8.4 ps at FF, 0.8 to 15.3 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
-| CI time | about 20 minutes | 9.7 minutes (584 s), 11 of 11 steps passing, in a clean clone with an empty HOME, beside a detailed route at 8 threads | `.ci/run` on 3fc8881 |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open | sign-off, `--record` |
+| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +12.7 ps at FF, +54.7 at TT, +122.5 at SS; setup +340.6 ps at SS with 300 ps of wire; with the next node's pin alone, reported only: hold -1.6 ps at FF | `make check-hop-flat` |
+| Chain hop on the views | met as flat, never kinder than flat | hold +7.0 ps at FF, 1.0 to 15.3 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
+| CI time | about 20 minutes | 11.9 minutes (711 s), 11 of 11 steps passing, in a clean clone with an empty HOME | `.ci/run` on b5890aa |
+| Block sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, `goals` open on `power_mw` (listed in `signoff/pending`); not signed off | sign-off, `--record`, at b5890aa |
 
 The power figures rest on typical-only SRAM views and are estimates for the
 macros; the ratios count standard cells only.
 
-Closed: every target above, in both modes at every corner, on the database
-that `make signoff` builds. Open or weak:
+Open or weak:
 
-- The final margins are small: setup +2.2 ps at SS, hold +3.2 ps at FF, and the
-  `chain_in` leads in the SDC stand 0.5 to 0.7 ps over the derived ones.
+- The power goal of 32.8 mW at TT is open at 34.43 mW: the release 1.1
+  clock-tree power changes were taken out of this layout
+  (`runs/power-recovery.rst`), and the goal stands in `signoff/pending`.
+- `make chain-window` misses its 10 ps setup margin at SS (2.8 ps). The
+  registers' windows of SS setup and FF hold together run from 4.3 ps, so
+  only smaller leads in the constraints can widen them, paid for with
+  `chain_out` setup (+6.0 ps now); the leads enter the flow at the clock-tree
+  stage, so that needs a new layout from there.
+- The final margins are small: setup +2.8 ps at SS, hold +1.1 ps at FF,
+  `chain_out` setup +6.0 ps, and the `chain_in` leads in the constraints stand
+  1.2 to 1.9 ps over the derived ones.
+- The comment above the leads in the `chain_in` constraints still gives
+  release 1.0.1's derived leads; the file is an input of the clock-tree stage,
+  so its text changes with the next layout.
+- This layout was built in a folder that a run from empty began, resumed three
+  times after flow changes whose stages came later than every stage kept; no
+  single uninterrupted run from empty has built it.
 - A chain hop with the next node's pin alone, and no wire, misses hold at FF by
-  0.3 ps in the flat check (reported only); the integration notes require
-  10 fF on every chain hop, which carries 13.6 ps of hold at FF.
+  1.6 ps in the flat check (reported only); the integration notes require
+  10 fF on every chain hop, which carries 14.3 ps of hold at FF.
 - The views hold single setup and hold figures taken at the harshest input
   edge, so they read a hop up to 15.3 ps harsher than the flat netlists. The
   reset inputs keep the model's arcs, which stand for the one-cycle bounds of
   their synchronizers, and `make check-views` lists them as not compared.
   That check times the arcs with the same procedure as the views session; the
   flat hop is the independent reference (`runs/hop-views.rst`).
-- Three leaf buffers of the covariance sum clock are one threshold voltage
-  slower than the tree built them, a small deliberate capture delay that the
-  threshold-voltage stage and sign-off check (`runs/sixth-pass.rst`).
-- Release 1.1: the committed clock-tree and operand-order changes have not
-  been routed or signed off; the power target (16.66 mW), the sign-off power
-  goal (32.8 mW) and every 1.0.1 limit are open for them until the build
-  from an empty folder is run (`runs/power-recovery.rst`). The mutants and
-  coverage of the changed RTL have not been run either.
-- Mutant survivors are listed in `runs/mutants.rst`; SRAM timing and power
+- Clock cells made one threshold voltage slower than the tree built them, as
+  deliberate delays that the threshold-voltage stage and sign-off check: the
+  `chain_out` launch (one delay cell and both branch buffers), a leaf of the
+  covariance sum clock, and the leaf and the buffer above the head of scan
+  chain 0 (`runs/repairs.rst`).
+- The power grid's M5 straps are listed open (`signoff/pending`).
+- Weaknesses of the repairs' directed runs are listed in `runs/repairs.rst`.
+  Mutant survivors are listed in `runs/mutants.rst`; SRAM timing and power
   rest on typical-only views; no chip-level placement has used the
   integration notes yet.
 
