@@ -89,8 +89,8 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
 	@grep -h 'PDN_CHECK' $(LOG_DIR)/3_pdn.log
 
 # PLACEMENT
-PLACE_VARS = PLACE_DENSITY PORT_REGISTER_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN DONT_USE_CELLS
-export PLACE_DENSITY PORT_REGISTER_INSET SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN
+PLACE_VARS = PLACE_DENSITY PORT_REGISTER_INSET CHAIN_OUT_REGISTER_CELL CHAIN_OUT_DRIVER CHAIN_OUT_REGISTERS SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN DONT_USE_CELLS
+export PLACE_DENSITY PORT_REGISTER_INSET CHAIN_OUT_REGISTER_CELL CHAIN_OUT_DRIVER CHAIN_OUT_REGISTERS SLEW_MARGIN CAP_MARGIN SCAN_CORE_CHAINS SCAN_CORE_CLOCK SCAN_RING_CLOCK SETUP_SLACK_MARGIN
 $(STAMP_DIR)/global_place.sha: $(BUILD_DIR)/3_pdn.odb flow/common.tcl flow/global_place.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/3_pdn.odb flow/common.tcl flow/global_place.tcl $(FUNC_SDC),$(PLACE_VARS))
 
@@ -115,7 +115,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha
 # CLOCK TREE
 # The chain_in minimum delays enter from here on: placement repairs setup alone
 CTS_VARS = CTS_ROOT_BUFFER CTS_BUFFERS CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CHAIN_OUT_REGISTERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
-  CHAIN_OUT_SETUP_MARGIN PORT_SKEW_TARGET CLOCK_DELAY_CELLS CTS_HOLD_MARGIN DONT_USE_CELLS
+  CHAIN_OUT_SETUP_MARGIN PORT_SKEW_TARGET CLOCK_DELAY_CELLS CHAIN_OUT_DELAY_CELLS CTS_HOLD_MARGIN DONT_USE_CELLS
 export $(CTS_VARS)
 $(STAMP_DIR)/cts.sha: $(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/4_place.odb flow/common.tcl flow/cts.tcl $(FUNC_SDC) $(CHAIN_SDC),$(CTS_VARS))
@@ -126,7 +126,7 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 
 # ROUTING
 ROUTE_VARS = MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_SLACK_MARGIN \
-  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SLEW_MARGIN CAP_MARGIN CHAIN_OUT_ROUTE_MARGIN CLOCK_DELAY_CELLS
+  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SLEW_MARGIN CAP_MARGIN CHAIN_OUT_ROUTE_MARGIN CLOCK_DELAY_CELLS CHAIN_OUT_DELAY_CELLS
 export $(ROUTE_VARS)
 $(STAMP_DIR)/global_route.sha: $(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) $(CHAIN_SDC) FORCE
 	$(call stamp,$(BUILD_DIR)/5_cts.odb flow/common.tcl flow/route.tcl $(FUNC_SDC) $(CHAIN_SDC),$(ROUTE_VARS))
@@ -346,13 +346,15 @@ check-hop-bad:
 # Two nodes of the final netlist joined by their chain, broadcast and ring ports, each with its own extracted
 # wires, timed with the block's derates, uncertainty and reconvergence credit: the reference for the hop
 FLAT_HOP_FOLDER ?= $(BUILD_DIR)/flat_hop
-.PHONY: check-hop-flat check-hop-flat-bad
+# Hold of the chain hop at FF with the next node's pin alone, no wire and 25 ps of skew (integration notes, Chain hop)
+HOP_PIN_HOLD_FLOOR ?= -0.3
+.PHONY: check-hop-flat check-hop-flat-bad check-hop-flat-pin-bad
 # The three corners run side by side, one thread each
 check-hop-flat:
 	@mkdir -p $(FLAT_HOP_FOLDER)
 	@rm -f $(FLAT_HOP_FOLDER)/flat_*.log $(FLAT_HOP_FOLDER)/flat_*.status
 	@for corner in ss tt ff; do \
-	  { HOP_CORNER=$$corner HOP_SKEW=$(HOP_SKEW) VIEWS_DIR=$(VIEWS_DIR) \
+	  { HOP_CORNER=$$corner HOP_SKEW=$(HOP_SKEW) HOP_PIN_HOLD_FLOOR=$(HOP_PIN_HOLD_FLOOR) VIEWS_DIR=$(VIEWS_DIR) \
 	    $(STA) -no_init -no_splash -exit -threads 1 checks/flat_hop.tcl > $(FLAT_HOP_FOLDER)/flat_$$corner.log 2>&1; \
 	    echo $$? > $(FLAT_HOP_FOLDER)/flat_$$corner.status; } & \
 	done; wait
@@ -367,6 +369,11 @@ check-hop-flat:
 check-hop-flat-bad:
 	! $(MAKE) --no-print-directory check-hop-flat HOP_SKEW=150 FLAT_HOP_FOLDER=$(BUILD_DIR)/flat_hop_bad
 	grep -q '^FLAT_HOP FAIL .*: worst slack' $(BUILD_DIR)/flat_hop_bad/flat_*.log
+
+# A floor above what the bare pin gives at FF must fail that hop alone
+check-hop-flat-pin-bad:
+	! $(MAKE) --no-print-directory check-hop-flat HOP_PIN_HOLD_FLOOR=100 FLAT_HOP_FOLDER=$(BUILD_DIR)/flat_hop_pin_bad
+	grep -q '^FLAT_HOP FAIL ff hold chain pin: worst slack' $(BUILD_DIR)/flat_hop_pin_bad/flat_ff.log
 
 # The views must read every hop at least as harsh as the flat netlists do, and the nominal models must not
 .PHONY: check-hop-agreement check-hop-agreement-bad

@@ -3,6 +3,12 @@ set skew $::env(HOP_SKEW)
 set views_dir $::env(VIEWS_DIR)
 set checks [dict get {ss {setup hold} tt hold ff hold} $corner]
 set failures 0
+# The chain hop with node_b's pin alone and no wire may miss hold at FF by no more than the floor that the
+# integration notes state for it (Chain hop)
+set pin_hold_floor -0.3
+if {[info exists ::env(HOP_PIN_HOLD_FLOOR)]} {
+  set pin_hold_floor $::env(HOP_PIN_HOLD_FLOOR)
+}
 
 # CELLS OF THE CORNER
 set corner_libs [dict get [list ss $::env(SLOW_LIBS) tt $::env(TYPICAL_LIBS) ff $::env(FAST_LIBS)] $corner]
@@ -181,14 +187,20 @@ foreach check $checks {
 }
 
 # WORST SLACK PER HOP
-# A miss with the smallest load fails the check; the chain hop with node_b's pin alone is only reported
+# A miss with the smallest load fails the check. The chain hop with node_b's pin alone is held to the floor in
+# hold at FF and only reported otherwise.
 dict for {key figures} $worst {
   lassign $key check hop load
   lassign $figures slack late_node wire
+  set floor 0.0
   set judged [expr {$load eq "hop" || $hop ne "chain"}]
+  if {!$judged && $check eq "hold" && $corner eq "ff"} {
+    set judged 1
+    set floor $pin_hold_floor
+  }
   if {!$judged} {
     set verdict REPORT
-  } elseif {$slack >= 0} {
+  } elseif {$slack >= $floor} {
     set verdict PASS
   } else {
     set verdict FAIL

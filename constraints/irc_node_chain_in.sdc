@@ -5,9 +5,10 @@ source /opt/signoff/sdc.tcl
 # clock edge. The lead is our mean insertion less the earliest chain_out change at the pin, plus the skew allowed
 # between the two nodes' clk pins (25 ps), taken from this block's own tree at each corner with the smallest hop
 # load of 10 fF. checks/chain_in_window.tcl derives it on the routed database and fails when a figure here is
-# smaller. The figures are the leads that it derives on the final layout (61.4, 73.3 and 83.5 ps at SS, TT and
-# FF), rounded up to the next picosecond, so they hold less than a picosecond in hand.
-set ::chain_in_leads {slow 62 typical 74 fast 84}
+# smaller. The figures bound the leads that the layout may give: the flow delays the chain_out launch until each
+# derived lead is under its figure. The lead at FF sets the hold buffers of chain_in, whose delay at SS the setup
+# window pays for, so it is the one held lowest.
+set ::chain_in_leads {slow 62 typical 74 fast 80}
 
 # A session with one corner takes that corner's lead. The flow's sessions load several corners under one set of
 # constraints, and take the largest lead for all of them.

@@ -74,7 +74,7 @@ proc report_stage {stage} {
 # CHAIN OUTPUT LAUNCH DELAY
 # Each picosecond that chain_out launches later widens the chain_in window of the next node, so delay cells go
 # ahead of both branch buffers while the chain_out setup slack stays above the margin: at each step the slowest
-# cell that keeps it. Trials are timed on placement estimates, and offset adds what the routes give over them.
+# of CHAIN_OUT_DELAY_CELLS that keeps it. These are SLVT, whose FF delay is the largest share of its SS delay. Trials are timed on placement estimates, and offset adds what the routes give over them.
 proc chain_out_setup_slack {} {
   estimate_parasitics -placement
   set path [lindex [find_timing_paths -to [get_ports chain_out_*] -path_delay max -group_path_count 1] 0]
@@ -94,7 +94,7 @@ proc delay_chain_out_launch {prefix margin offset limit} {
         set feed_driver [$term getInst]
       }
     }
-    foreach master_name $::env(CLOCK_DELAY_CELLS) {
+    foreach master_name $::env(CHAIN_OUT_DELAY_CELLS) {
       set name ${prefix}_[llength $delays]
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
       set delay_net [odb::dbNet_create $block ${name}_out]

@@ -60,6 +60,9 @@ POWER_LAYERS     = M8 M9
 # PLACEMENT
 PLACE_DENSITY    = 0.62
 PORT_REGISTER_INSET = 3
+# chain_out registers and port buffers (flow/place.tcl, CHAIN OUTPUT CELLS)
+CHAIN_OUT_REGISTER_CELL = SDFHx4_ASAP7_75t_SL
+CHAIN_OUT_DRIVER = BUFx6f_ASAP7_75t_SL
 SLEW_MARGIN      = 20
 CAP_MARGIN       = 20
 SCAN_CORE_CHAINS = 8
@@ -78,6 +81,9 @@ CHAIN_OUT_REGISTERS = u_chain.chain_out_*
 # chain_out launches as late as its output setup slack allows, less a margin: at the clock tree on placement
 # estimates, which read the slack 62 ps smaller than the routed wires of the third pass, then on the global routes
 CHAIN_OUT_SETUP_MARGIN = 0
+# Launch delay cells, slowest first: SLVT, whose FF delay is the largest share of its SS delay (BUFx4 at the
+# lightest load: SS 26.0 and FF 16.4 ps; BUFx2 19.1 and 11.8)
+CHAIN_OUT_DELAY_CELLS = BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 CHAIN_OUT_ROUTE_MARGIN = 15
 # Port registers further ahead of the mean than this get delay on their clock pins (sign-off allows 50 ps). The
 # chain_in registers are among them, and every picosecond that they lose toward the mean narrows their window.

@@ -225,7 +225,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # CHAIN OUTPUT LAUNCH DELAY
 # After the setup repair, which resizes the chain_out registers; the route stage adds more on the global routes
 puts [format "CTS_REPORT chain_out setup slack %.1f ps before the launch delay" [chain_out_setup_slack]]
-set delays [delay_chain_out_launch chain_out_clock_delay $::env(CHAIN_OUT_SETUP_MARGIN) 0 8]
+set delays [delay_chain_out_launch chain_out_clock_delay $::env(CHAIN_OUT_SETUP_MARGIN) 0 12]
 puts [format "CTS_REPORT chain_out launch delayed by %d buffers (%s), setup slack %.1f ps (margin %s ps)" \
   [llength $delays] [join $delays " "] [chain_out_setup_slack] $::env(CHAIN_OUT_SETUP_MARGIN)]
 report_checks -to [get_ports chain_out_*] -path_delay max -format full_clock_expanded -digits 1

@@ -67,7 +67,7 @@ while {$placed && [llength $launch_delays] < 4} {
   set feed [[[lindex $branch_buffers 0] findITerm A] getNet]
   set feed_driver [[lindex [lsearch -all -inline -not [lmap term [$feed getITerms] {
     expr {[$term isOutputSignal] ? $term : ""}}] {}] 0] getInst]
-  foreach master_name $::env(CLOCK_DELAY_CELLS) {
+  foreach master_name $::env(CHAIN_OUT_DELAY_CELLS) {
     set name chain_out_clock_eco_delay_[llength $launch_delays]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     set delay_net [odb::dbNet_create $block ${name}_out]
