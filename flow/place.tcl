@@ -22,8 +22,14 @@ foreach register [get_cells -filter "ref_name =~ SDFH*" $::env(CHAIN_OUT_REGISTE
 }
 set chain_out_drivers 0
 foreach port [get_ports chain_out_*] {
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
-  if {[llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} {
+  set drivers {}
+  foreach term [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers [[$term getInst] getName]
+    }
+  }
+  set driver [get_cells -quiet $drivers]
+  if {[llength $drivers] != 1 || [llength $driver] != 1 || ![string match BUF* [get_property $driver ref_name]]} {
     error "place: [get_full_name $port] is not driven by one port buffer"
   }
   if {![replace_cell $driver $::env(CHAIN_OUT_DRIVER)]} {
@@ -34,6 +40,7 @@ foreach port [get_ports chain_out_*] {
 }
 puts "PLACE_REPORT chain_out registers on $::env(CHAIN_OUT_REGISTER_CELL), $chain_out_drivers port buffers on\
  $::env(CHAIN_OUT_DRIVER)"
+
 estimate_parasitics -placement
 report_stage stitched
 # Routed parasitics raise the slews that placement estimates, so repair keeps a fifth of the limits in hand
