@@ -12,13 +12,20 @@ parser.add_argument("item", choices=("loads", "slew"))
 arguments = parser.parse_args()
 
 text = open(arguments.model).read()
-index = re.search(r"lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*"
-                  r"index_1\(\"([^\"]+)\"\);", text)
-if not index:
+
+# LOADS
+# Outputs of different drive strength get templates of their own, so the loads of every template are timed. Each
+# is printed as the model writes it, since the views look their arcs up by the same figure.
+indices = re.findall(r"lu_table_template\(template_\d+\) \{\s*variable_1 : total_output_net_capacitance;\s*"
+                     r"index_1\(\"([^\"]+)\"\);", text)
+if not indices:
     sys.exit(f"VIEW_CONDITIONS FAIL: no load index in {arguments.model}")
-loads = [float(value) for value in index.group(1).split(",")]
+loads = {}
+for index in indices:
+    for value in index.split(","):
+        loads.setdefault(float(value), value.strip())
 if arguments.item == "loads":
-    print(" ".join(f"{load:g}" for load in loads))
+    print(" ".join(loads[load] for load in sorted(loads)))
     sys.exit(0)
 
 slews = []
