@@ -159,9 +159,11 @@ for side, path in (("early", arguments.early), ("late", arguments.late)):
                                    other_flag=other_flag))
         output.write("\n".join(written))
 
-# Every derated arc must have met an arc of the model
+# Every derated arc must have met an arc of the model. Outputs are timed at the loads of every template, so an
+# output arc counts as met once the model's table of that pin, clock, edge and side took it at its own loads.
 unused = [key for key in checks if ("check",) + key not in used]
-unused += [key for key in outputs if ("output",) + key not in used]
+met_outputs = {key[1:5] for key in used if key[0] == "output"}
+unused += [key for key in outputs if key[:4] not in met_outputs]
 if unused:
     fail(f"{len(unused)} derated arcs have no arc in the model, the first {unused[0]}")
 
