@@ -485,15 +485,17 @@ for corner in corners:
             models[(corner, side)] = error
 
 
+# Outputs of different drive strength have load indices of their own, so the block is timed at all of them
 def model_loads(corner):
     pins = models[(corner, "late")]
     if isinstance(pins, Exception):
         return None
+    loads = set()
     for pin in pins.values():
         for arc in pin["arcs"]:
             if arc["type"] == "rising_edge" and "cell_rise" in arc["tables"]:
-                return arc["tables"]["cell_rise"][0]
-    return None
+                loads.update(arc["tables"]["cell_rise"][0])
+    return sorted(loads) or None
 
 
 # The slowest edge of the node's own chain_out outputs into the 10 fF of the port budgets, the input edge at
@@ -523,7 +525,7 @@ for corner in corners:
     if not slews[corner]:
         continue
     environment = dict(os.environ, VIEWS_DIR=arguments.views, VIEWS_DB=arguments.database, VIEWS_CORNER=corner,
-                       VIEWS_SDC=" ".join(constraints), VIEWS_LOADS=" ".join(f"{load:g}" for load in loads),
+                       VIEWS_SDC=" ".join(constraints), VIEWS_LOADS=" ".join(f"{load:.5f}" for load in loads),
                        VIEWS_SETUP_SLEW=f"{slews[corner]:.3f}",
                        VIEWS_ARCS=os.path.join(arguments.work, f"block_{corner}.txt"))
     log = open(os.path.join(arguments.work, f"views_timing_{corner}.log"), "w")
