@@ -8,9 +8,9 @@ joined and configured, and which figures of the macro the chip's own timing,
 grid and test must respect.
 
 Every figure names the run it comes from. "Final" is the database of ``make
-signoff`` on the repaired RTL (commit f84b0b8), built from an empty folder and
-closed by the threshold-voltage stage of commit 443c7de, and its hand-off views
-from ``make views`` (run record Repairs). "Flat" is ``make check-hop-flat`` on
+signoff`` on the repaired RTL, built from an empty folder at commit f117bb0
+through GDS and finished at 61cbd96, and its hand-off views from ``make
+views`` (run record The chain_in window). "Flat" is ``make check-hop-flat`` on
 its netlist and extracted wires.
 
 Joining a chain
@@ -205,53 +205,52 @@ the registers.
      - FF
      - Source
    * - mean clock arrival, as sign-off's ``clocks`` check takes it
-     - 290.7 ps
-     - 229.9 ps
-     - 198.5 ps
+     - 292.1 ps
+     - 231.2 ps
+     - 199.8 ps
      - final, sign-off ``clocks``
    * - earliest register (``chain_out`` branch), nominal
-     - 132.7 ps
-     - 96.8 ps
-     - 76.3 ps
+     - 153.0 ps
+     - 125.1 ps
+     - 110.3 ps
      - final, nominal model, ``min_clock_tree_path``, rising edge
    * - latest register, nominal
-     - 366.6 ps
-     - 290.7 ps
-     - 252.9 ps
+     - 369.2 ps
+     - 293.1 ps
+     - 254.5 ps
      - final, nominal model, ``max_clock_tree_path``, rising edge
    * - earliest ``chain_out`` change after the ``clk`` pin, into 10 fF
-     - 228.1 to 239.5 ps
-     - 165.2 to 171.2 ps
-     - 128.2 to 131.8 ps
+     - 232.3 to 238.5 ps
+     - 176.6 to 180.8 ps
+     - 145.8 to 149.5 ps
      - final views, early Liberty, at 10 fF
    * - ``chain_in`` hold after the ``clk`` pin, largest
-     - 92.0 ps
-     - 87.3 ps
-     - 89.3 ps
+     - 99.5 ps
+     - 94.7 ps
+     - 92.6 ps
      - final views, Liberty
    * - ``chain_in`` lead *L* derived from the tree at a 10 fF hop
-     - 60.8 ps
-     - 72.1 ps
-     - 82.7 ps
+     - 58.3 ps
+     - 62.1 ps
+     - 66.2 ps
      - final, ``checks/chain_in_window.tcl``
    * - ``chain_in`` minimum input delay in the SDC
      - -62 ps
      - -74 ps
-     - -84 ps
+     - -80 ps
      - ``constraints/irc_node_chain_in.sdc``
    * - ``chain_in`` pin capacitance
-     - 0.67 to 1.25 fF
-     - 0.70 to 1.28 fF
-     - 0.74 to 1.33 fF
+     - 0.68 to 1.32 fF
+     - 0.71 to 1.36 fF
+     - 0.76 to 1.41 fF
      - final, Liberty
 
-The ``ring_clk`` mean arrival is 140.9 ps at SS, 106.4 ps at TT and 88.2 ps at
+The ``ring_clk`` mean arrival is 140.7 ps at SS, 106.2 ps at TT and 87.9 ps at
 FF (final, sign-off ``clocks``).
 
-The ``chain_out`` launch stands four delay cells later than the tree first
-built it, and the threshold-voltage stage makes one of them and both branch
-buffers slower, which widens the ``chain_in`` window of the next node. The
-earliest register therefore arrives later than the 100 to 120 ps of the plan.
+The ``chain_out`` launch stands six SLVT delay buffers later than the root
+buffer, and its registers and port buffers are SLVT (SDFHx4 and BUFx6f), so
+the earliest register arrives later than the 100 to 120 ps of the plan.
 
 The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
 within 25 ps of each other, in either direction and at every corner. This is
@@ -263,13 +262,12 @@ lighter hop switches earlier and spends part of the allowance. The leads in the
 SDC must be at least the derived ones, which ``make chain-window`` checks. The
 ``ring_clk`` pins of adjacent nodes take the same 25 ps.
 
-The threshold-voltage stage slows the ``chain_out`` launch until each derived
-lead is at least 1 ps under the SDC's, which leaves 1.2 to 1.9 ps in hand on
-the final database. A change that launches ``chain_out`` earlier fails ``make
-chain-window`` until the leads in the SDC are raised. The window check is
-harsher than the hop itself: its minimum input delay counts from the early,
-derated arrival of the reference register, so it reads +1.1 ps at FF where the
-flat hop reads +12.7 ps (Chain hop below).
+The derived leads stand 3.7 ps (SS), 11.9 ps (TT) and 13.8 ps (FF) under the
+SDC's on the final database. A change that launches ``chain_out`` earlier
+fails ``make chain-window`` once a derived lead passes the SDC's. The window
+check is harsher than the hop itself: its minimum input delay counts from the
+early, derated arrival of the reference register, so it reads +2.2 ps at FF
+where the flat hop reads +24.7 ps (Chain hop below).
 
 The budgets outside the node, in the functional mode, are:
 
@@ -331,7 +329,7 @@ and ``flow/view_liberty.py`` writes those figures into the model's arcs.
      - a step, the harshest for hold
    * - Input edge of the setup arcs
      - the slowest edge of the node's own ``chain_out`` outputs into the 10 fF
-       of the port budgets: 62.0 ps at SS, 40.3 ps at TT, 29.0 ps at FF. Every
+       of the port budgets: 21.9 ps at SS, 15.0 ps at TT, 11.6 ps at FF. Every
        data input carries it as ``max_transition``
    * - The two reset inputs
      - their only arcs are the one-cycle bounds of the reset synchronizers,
@@ -350,36 +348,36 @@ where the nominal model gives one table for both.
      - TT
      - FF
    * - ``chain_in`` hold
-     - +19.9 to +21.3 ps
-     - +15.6 to +16.2 ps
-     - +13.1 to +13.5 ps
+     - +19.1 to +20.7 ps
+     - +15.0 to +15.9 ps
+     - +12.8 to +13.4 ps
    * - ``chain_in`` setup
-     - +30.1 to +37.6 ps
-     - +21.8 to +27.0 ps
-     - +17.2 to +20.4 ps
+     - +24.0 to +26.2 ps
+     - +18.0 to +19.6 ps
+     - +14.7 to +15.9 ps
    * - ``chain_out`` early clock-to-output
-     - -36.4 to -22.4 ps
-     - -24.3 to -15.3 ps
-     - -17.6 to -11.4 ps
+     - -27.4 to -20.2 ps
+     - -19.5 to -14.6 ps
+     - -14.9 to -11.3 ps
    * - ``chain_out`` late clock-to-output
-     - +11.9 to +23.9 ps
-     - +8.6 to +16.3 ps
-     - +6.6 to +12.0 ps
+     - +12.4 to +19.3 ps
+     - +9.4 to +14.1 ps
+     - +7.7 to +11.2 ps
    * - every port, hold
-     - +3.5 to +25.6 ps
-     - +2.7 to +19.2 ps
-     - +2.3 to +15.8 ps
+     - +3.5 to +25.7 ps
+     - +2.7 to +19.3 ps
+     - +2.3 to +16.0 ps
    * - every port, setup
-     - +18.0 to +46.5 ps
-     - +11.4 to +33.1 ps
-     - +7.6 to +25.0 ps
+     - +9.9 to +33.0 ps
+     - +6.7 to +24.2 ps
+     - +4.9 to +20.7 ps
    * - every port, early clock-to-output
-     - -130.3 to -18.0 ps
-     - -88.7 to -12.8 ps
-     - -65.0 to -9.7 ps
+     - -131.5 to -18.2 ps
+     - -89.1 to -12.9 ps
+     - -65.4 to -9.8 ps
    * - every port, late clock-to-output
-     - +8.5 to +42.8 ps
-     - +6.1 to +30.5 ps
+     - +8.5 to +44.7 ps
+     - +6.2 to +30.6 ps
      - +4.8 to +23.8 ps
 
 Figures are from the final views (``build/irc_node/views_model``).
@@ -407,44 +405,44 @@ two nodes on the views.
      - Views, 10 fF
      - Views, pin alone
    * - setup at SS
-     - +340.6 ps
-     - +371.4 ps
-     - +337.2 ps
-     - +357.8 ps
+     - +363.4 ps
+     - +372.8 ps
+     - +362.0 ps
+     - +368.6 ps
    * - hold at SS
-     - +122.5 ps
-     - +92.3 ps
-     - +113.1 ps
-     - +90.6 ps
+     - +106.0 ps
+     - +97.0 ps
+     - +101.8 ps
+     - +95.3 ps
    * - hold at TT
-     - +54.7 ps
-     - +36.2 ps
-     - +47.8 ps
-     - +35.0 ps
+     - +53.2 ps
+     - +46.9 ps
+     - +50.1 ps
+     - +45.7 ps
    * - hold at FF
-     - +12.7 ps
-     - -1.6 ps
-     - +7.0 ps
-     - -2.6 ps
+     - +24.7 ps
+     - +19.9 ps
+     - +22.4 ps
+     - +18.9 ps
 
 "10 fF" is the hop wire and the next node's pin together, and "pin alone" is
 that pin with no wire. The broadcast and ring hops, with the pin alone, hold
-at least 24.7 ps in every case (flat). The views read every hop harsher than
-the flat netlists, by 1.0 to 15.3 ps, which ``make check-hop-agreement`` holds
+at least 24.0 ps in every case (flat). The views read every hop harsher than
+the flat netlists, by 1.0 to 5.0 ps, which ``make check-hop-agreement`` holds
 to 20 ps, because their setup and hold arcs are single figures taken at the
 harshest input edge.
 
 Each ``chain_out`` to ``chain_in`` hop of the chip must carry at least 10 fF,
 wire and pin together. On M4, at the kit's 0.189 fF/um, that is at least
-49.4 um of wire for the lightest ``chain_in`` pin (0.67 fF at SS) and 45.9 um
-for the heaviest (1.33 fF at FF), so the chip routes every chain hop with at
+49.3 um of wire for the lightest ``chain_in`` pin (0.68 fF at SS) and 45.4 um
+for the heaviest (1.41 fF at FF), so the chip routes every chain hop with at
 least 50 um of M4 or the same capacitance on another layer. The straight hop
 across the 4 um gap between two nodes is about 0.8 fF.
 
-A lighter hop switches the upstream output earlier. With the pin alone the
-hop misses hold at FF by 1.6 ps with 25 ps of skew, since the 10 fF carry
-14.3 ps of hold at FF (18.5 ps at TT and 30.2 ps at SS). Such a hop closes
-only if the ``clk`` pins of the two nodes are at most 23.4 ps apart.
+A lighter hop switches the upstream output earlier, but the strong port buffer
+keeps the difference small: with the pin alone the hop holds +19.9 ps at FF
+with 25 ps of skew, 4.8 ps under the 10 fF hop. ``make check-hop-flat`` fails
+when that bare-pin hold at FF falls under -0.3 ps.
 
 Scan
 ----
@@ -515,10 +513,10 @@ chip's grid connects to them from above.
 
 The static drop limit of the specification is 3% on each rail, from the chip's
 supply to every cell, with 3 mW for each SRAM. The node's share is what its own
-grid drops from the straps: 2.21% on VDD (15.5 mV) and 2.20% on VSS (15.4 mV)
+grid drops from the straps: 2.20% on VDD (15.4 mV) and 2.18% on VSS (15.3 mV)
 at TT with the workload's activity (final, sign-off ``ir``), with every strap
 held at the supply along its length. The chip's grid down to the straps must
-therefore drop no more than 0.79% on VDD and 0.80% on VSS at each node.
+therefore drop no more than 0.80% on VDD and 0.82% on VSS at each node.
 
 .. list-table::
    :header-rows: 1
@@ -527,19 +525,19 @@ therefore drop no more than 0.79% on VDD and 0.80% on VSS at each node.
      - Figure
      - Source
    * - full load at TT, standard cells
-     - 18.31 mW
+     - 18.42 mW
      - final, ``make power-ratios`` on the routed database with extracted wires
    * - idle at TT, standard cells
-     - 2.16 mW (11.8% of full load)
+     - 2.23 mW (12.1% of full load)
      - as above
    * - partial load at TT, standard cells
-     - 6.41 mW (35.0% of full load)
+     - 6.49 mW (35.2% of full load)
      - as above
    * - full load at TT, SRAMs at 3 mW each
-     - 34.43 mW
+     - 34.56 mW
      - final, sign-off ``power``
    * - full load at SS, SRAMs at 3 mW each
-     - 32.61 mW (standard cells 16.74 mW)
+     - 32.76 mW (standard cells 16.89 mW)
      - final, ``make power-ratios``
 
 Full load is the tail's workload. Fifteen of the sixteen nodes never run the

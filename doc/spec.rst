@@ -585,6 +585,13 @@ through delay buffers, added one at a time while the ``chain_out`` setup slack
 on placement estimates stays positive. A later launch widens the next node's
 ``chain_in`` window by as much as it delays the earliest change.
 
+The setup budget of ``chain_out`` is spent at SS and its earliest change
+counts at FF, so the launch is built from cells whose FF delay is a large
+share of their SS delay. The registers are SLVT scan flops (SDFHx4), the port
+buffers SLVT BUFx6f and the delay buffers SLVT BUFx4 and BUFx2. The strong
+port buffer also keeps the change time nearly independent of the hop's load,
+which sets the hold of a hop lighter than 10 fF.
+
 The upstream node's early branch makes ``chain_in`` arrive ahead of our mean
 clock edge. The lead *L* is our mean insertion *M* less the earliest
 ``chain_out`` change *E* at the upstream pin, plus the skew *A* allowed between

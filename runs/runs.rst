@@ -474,3 +474,13 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 73,999
      - 11,558
+   * - `The chain_in window <chain-window.rst>`_
+     - f84b0b8
+     - ``make signoff`` from an empty folder at f117bb0 through GDS, resumed at 61cbd96 after three script faults past the layout; sign-off OPEN (power goal listed); ``chain-window`` SS setup 9.9 ps
+     - +3.6
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 74,069
+     - 11,571
