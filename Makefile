@@ -474,6 +474,33 @@ booth-extremes-bad:
 	vvp -n $(BOOTH_FOLDER)/bad > $(BOOTH_FOLDER)/bad.log
 	grep -qx 'BOOTH_EXTREMES FAIL' $(BOOTH_FOLDER)/bad.log
 
+# OTHER FOLD VALUES
+# The package has FOLD = 8, and the bench also runs at 7, 9 and 10, each on a copy of the sources with its own
+# generated cases. Only an odd FOLD splits a covariance entry between two multipliers, logic that 8 leaves out.
+# The bad target widens the slot slice of that split flag by one bit at FOLD 7 and must fail on a mismatch
+FOLD_VALUES = 7 9 10
+FOLD_FOLDER = $(BUILD)/bench/fold
+.PHONY: bench-folds bench-folds-bad
+bench-folds:
+	@mkdir -p $(FOLD_FOLDER)
+	@for fold in $(FOLD_VALUES); do \
+	  { tb/run_fold.sh $$fold $(FOLD_FOLDER)/$$fold > $(FOLD_FOLDER)/fold_$$fold.log 2>&1; \
+	    echo $$? > $(FOLD_FOLDER)/fold_$$fold.status; } & \
+	done; wait
+	@status=0; \
+	for fold in $(FOLD_VALUES); do \
+	  echo "FOLD $$fold"; cat $(FOLD_FOLDER)/fold_$$fold.log; \
+	  [ "$$(cat $(FOLD_FOLDER)/fold_$$fold.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+bench-folds-bad:
+	@mkdir -p $(FOLD_FOLDER)
+	! tb/run_fold.sh 7 $(FOLD_FOLDER)/bad 's/split <= |(tick\[FOLD+1:2\] & SPLIT_SLOTS);/split <= |(tick[FOLD+1:1] \& SPLIT_SLOTS);/' \
+	  rtl/cov_unit.sv > $(FOLD_FOLDER)/bad.log 2>&1
+	@cat $(FOLD_FOLDER)/bad.log
+	@grep -q 'BENCH FAIL MISMATCH' $(FOLD_FOLDER)/bad.log
+
 # POWER BREAKDOWN
 # The full-load run of make power-ratios on its database, one line per cell, summed by unit, class, clock gate
 # and register bank

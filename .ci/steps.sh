@@ -36,6 +36,10 @@ step function signoff run signoff/irc_node.toml --only lock,design,bench,coverag
 # The bench with the gate monitor bound in, which sign-off's bench cannot carry since it probes inside the design
 step gate_rules tb/run_local.sh
 
+# THE BENCH AT FOLD 7, 9 AND 10, and its failure on a widened split-flag slice at FOLD 7
+step bench_folds make bench-folds
+step bench_folds_bad_input make bench-folds-bad
+
 # FOUR-STATE RESET
 step four_state checks/four_state/run.sh
 

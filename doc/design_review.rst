@@ -392,8 +392,8 @@ each gate, as in release 1.0.1.
      - The specification claims the held residual for eight lanes only
        (``FOLD`` 8 and 9). At 7 and 10 the lanes follow the same term order
        and change their residual within an element; the sum stays exact.
-     - ``FOLD`` is 8 in the package and only that value is built and run;
-       7, 9 and 10 are not run
+     - ``make bench-folds``: every local bench run at ``FOLD`` 7, 9 and 10,
+       with cases generated for each; the layout is built at 8 only
    * - P2
      - Coefficient (0, -2048) of a real component's im x im term with an
        imaginary residual of 1: negating the 12-bit coefficient would wrap to

@@ -143,3 +143,38 @@ covariance lane 1 operand gate now at ``cov_unit.sv:360``. The directed runs
 and the crossing monitor (``tb/crossing_checks.sv``) are not part of sign-off's
 bench, so its mutants do not run them. The monitor was not run by hand on the
 five survivors again.
+
+Other FOLD values
+-----------------
+
+Sign-off's bench, coverage and mutants see the package's ``FOLD`` of 8 alone.
+At 8 no covariance entry is split between two multipliers, so
+``split_slots`` is zero for every multiplier and the ``g_split`` block of
+``cov_unit`` is not built. A fault in the split flag, such as its slot slice
+widened to ``tick[FOLD+1:1]`` (``cov_unit.sv:437``), is therefore absent from
+the design at 8 and no output can show it there. At ``FOLD`` 7 the flag exists,
+and the widened slice sets it one cycle early.
+
+``make bench-folds`` now runs every local bench run at ``FOLD`` 7, 9 and 10,
+each with cases generated for that value, and ``make bench-folds-bad`` applies
+that widened slice at 7. Both are CI steps. On the RTL of e2d23bf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make bench-folds``
+     - 57 of 57 runs pass (19 at each of 7, 9 and 10), 65 s
+   * - ``make bench-folds-bad``
+     - ``workload``, ``partial``, ``errors`` and ``random2`` fail on
+       ``cov_data`` (``workload`` first at cycle 9737), the other 15 pass
+
+We also ran ``signoff run signoff/irc_node.toml --only
+design,bench,coverage,mutants`` in the ``FOLD`` 7 copy, with the
+configuration and constraints copied in. The bench passed (16 of 16), coverage
+reached 97.63% of lines and 97.08% of branches, and the draws caught 27 of 30
+and 18 of 20 with the same five survivors as at 8. That draw did not take the
+split flag. Its design check failed only because the copy held neither the
+specification nor the flow settings that it names. This run is not part of CI
+or of ``make signoff``.

@@ -139,7 +139,7 @@ Verilog 13, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scrip
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, four-state reset, flow through global placement with its checks, `signoff run --early`, the floorplan check and the power checks on their bad inputs |
+| `make ci` | the CI checks (the test command): model self-checks, case regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the bench with the clock-gate monitor, the bench at FOLD 7, 9 and 10 and its bad input, four-state reset, flow through global placement with its checks, `signoff run --early`, the floorplan check and the power checks on their bad inputs |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make vt-swap`, `make finish` | the flow up to each stage; each stage saves a database under `build/irc_node/` and is redone only when its inputs' content changes. The ECO stage repairs and routes the routed database again on its extracted wires; the threshold-voltage stage then changes only threshold voltages on the ECO's extracted wires, with no routing, and `make finish` reads its database |
 | `make signoff` | the whole flow and the views, then `signoff run signoff/irc_node.toml --record` (which writes `runs/signoff.csv`), sign-off's worst setup path at SS and hold path at FF in `runs/paths`, every project check below, the power excerpts in `runs/power` and the layout picture; each check runs even when an earlier one fails |
 | `make views` | hand-off views: GDS, LEF abstract, netlist, the SDC of each mode, SPEF for SS, TT and FF, and an early (hold, `read_liberty -min`) and a late (setup, `-max`) Liberty a corner that carry the block's derated arcs; each corner's model and arcs are written in sessions of their own |
@@ -151,6 +151,7 @@ Verilog 13, KLayout and Python 3, with the ASAP7 platform of OpenROAD-flow-scrip
 | `make power-ratios`, `make power-ratios-bad` | the three power workloads on the final netlist, their reports at TT and the two ratios, then full load at SS with 3 mW a SRAM; `POWER_EXCERPTS=runs/power` rewrites the committed excerpts |
 | `make power-breakdown` | after `make power-ratios`: the full-load run's power of every cell, summed by unit, class, clock gate and register bank, with held clock edges and multiplier operand toggles |
 | `make power-estimate ESTIMATE_DB=...` | the same on a placed or clock-tree database with placement estimates, to judge a change before routing |
+| `make bench-folds`, `make bench-folds-bad` | every local bench run at FOLD 7, 9 and 10 (`tb/run_fold.sh`), each on a copy of the sources with the package constant changed and the cases generated for it; the bad target widens the slot slice of the covariance split flag by one bit at FOLD 7 and must fail on a mismatch |
 | `make booth-extremes`, `make booth-extremes-bad` | the projection multiplier at coefficients -2048 and 2047 for every residual, and the check failing with the negate input cut |
 | `make picture` | the layout picture `runs/routed.png` from the final database |
 | `tb/run_local.sh [run]` | the bench runs locally with Verilator |
