@@ -72,7 +72,7 @@ empty folder.
 | Timing views | no arc kinder than the block's derated timing | every port arc of the early and late Liberty at SS, TT and FF equal to the block's derated timing (within 0.01 ps), 88 items | `make check-views` |
 | Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +24.7 ps at FF, +53.2 at TT, +106.0 at SS; setup +363.4 ps at SS with 300 ps of wire; with the next node's pin alone, hold +19.9 ps at FF (at least -0.3) | `make check-hop-flat` |
 | Chain hop on the views | met as flat, never kinder than flat | hold +22.4 ps at FF, 1.0 to 5.0 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
-| CI time | about 20 minutes | 10.9 minutes (654 s), 11 of 11 steps passing, in a clean clone with an empty HOME | `.ci/run` on 61cbd96 |
+| CI time | about 20 minutes | 19.5 minutes (1168 s), 13 of 13 steps passing, in a clean clone with an empty HOME | `.ci/run` on 48c1d8f |
 | Block sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, `goals` open on `power_mw` (listed in `signoff/pending`); not signed off | sign-off, `--record`, at 61cbd96 |
 
 The power figures rest on typical-only SRAM views and are estimates for the
@@ -105,6 +105,10 @@ Open or weak:
   gated-clock buffer above the head of scan chain 0, two threshold voltages
   slower (`runs/repairs.rst`).
 - The power grid's M5 straps are listed open (`signoff/pending`).
+- Sign-off's bench, coverage and mutants judge the package's FOLD of 8 alone.
+  FOLD 7, 9 and 10 run only in `make bench-folds`, which sign-off's mutants do
+  not use; one sign-off run of bench, coverage and mutants in a FOLD 7 copy
+  is recorded in `runs/mutants.rst`. The layout is built at 8 only.
 - Weaknesses of the repairs' directed runs are listed in `runs/repairs.rst`.
   Mutant survivors are listed in `runs/mutants.rst`; SRAM timing and power
   rest on typical-only views; no chip-level placement has used the
