@@ -39,6 +39,18 @@ proc load_design {odb {tree_built 0}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# HOLD REPAIR BEFORE THE DETAILED ROUTE
+# The margin is for the wires still to come. On the chain_in paths each picosecond of hold bought at FF costs about
+# 1.7 ps of setup at SS, which the chain_in window needs, and the ECO stage buffers them again on the extracted
+# wires to CHAIN_IN_HOLD_TARGET alone. So for this repair their input delays are raised by the margin, and the
+# resizer stops at the constraints' lead; the chain_in constraints are read again afterwards.
+proc repair_hold_before_route {margin} {
+  set lead [tcl::mathfunc::max {*}[dict values $::chain_in_leads]]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {$margin - $lead}] [get_ports chain_in_*]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  read_sdc $::env(CHAIN_SDC)
+}
+
 # One line a figure, found by the Makefile and the run table
 proc report_stage {stage} {
   set core [[ord::get_db_block] getCoreArea]

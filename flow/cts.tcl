@@ -231,7 +231,7 @@ puts [format "CTS_REPORT chain_out launch delayed by %d buffers (%s), setup slac
 report_checks -to [get_ports chain_out_*] -path_delay max -format full_clock_expanded -digits 1
 
 # Hold gets a small margin here, since it is repaired again on the global routes
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold_before_route $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

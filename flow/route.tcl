@@ -96,7 +96,7 @@ launch delayed by %d buffers (%s), slack %.1f ps (margin %s ps)" $routed_slack $
 # parasitics, live or read back as annotations, the resizer had not passed the first of 3,931 endpoints after seven
 # minutes. The ECO stage repairs what the detailed wires leave, on their extracted parasitics.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold_before_route $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route \
