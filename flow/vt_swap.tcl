@@ -385,6 +385,63 @@ foreach pin $port_clock_pins {
 }
 puts "VT_REPORT early port registers: [llength $early_steps] clock cells one threshold voltage slower ([join $early_steps {, }])"
 
+# CLOCK GATE ENABLES
+# A clock gate captures its enable against its own clock pin, and the sections above change neither the gate nor
+# the clock cells ahead of it. An enable still under VT_SETUP_MARGIN at SS then has no faster data cell left (in
+# the layout of 54d8527, cov_ready into the gate of the first covariance SRAM, SLVT from end to end, read -0.4 ps
+# here and -0.1 ps in sign-off). The clock cells above the gate then become slower one threshold voltage at a
+# time, nearest first, up to three levels, which delays the gate's capture clock. A faster gate would move that
+# SRAM, a port register 34.5 ps ahead of the mean at SS, to 49.8 ps ahead. A step is kept only if the enable gains,
+# every port register stays within PORT_SKEW_VT_LIMIT of the mean at every corner, and no other endpoint falls
+# under VT_SETUP_MARGIN at SS or VT_HOLD_MARGIN at FF that was above it.
+proc port_offsets_within {limit} {
+  set means [clock_means]
+  foreach pin $::port_clock_pins {
+    foreach offset [clock_offsets $pin $means] {
+      if {abs($offset) > $limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set gate_steps {}
+foreach {pin path_pins} [short_paths max slow $::env(VT_SETUP_MARGIN)] {
+  set gate [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $gate ref_name]] || [get_property $pin lib_pin_name] ne "ENA"} {
+    continue
+  }
+  set misses [lsearch -all -inline -not -exact [margin_misses] [get_full_name $pin]]
+  set node [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  for {set level 0} {$level < 3 && [endpoint_slack $pin slow max] < $::env(VT_SETUP_MARGIN)} {incr level} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $node] -filter "direction == output"]]
+    if {$driver eq "" || [get_full_name $driver] eq "clkbuf_0_clk"} {
+      break
+    }
+    while {[set before [endpoint_slack $pin slow max]] < $::env(VT_SETUP_MARGIN)} {
+      set master [neighbour_vt $driver slower]
+      if {$master eq ""} {
+        break
+      }
+      set old [get_property $driver ref_name]
+      replace_cell $driver $master
+      set kept [expr {[endpoint_slack $pin slow max] > $before && [port_offsets_within $::env(PORT_SKEW_VT_LIMIT)]}]
+      set now [lsearch -all -inline -not -exact [margin_misses] [get_full_name $pin]]
+      if {$kept && [llength [lsort -unique [concat $misses $now]]] > [llength $misses]} {
+        set kept 0
+      }
+      if {!$kept} {
+        replace_cell $driver $old
+        break
+      }
+      lappend gate_steps [format "%s %s, enable %.1f to %.1f ps" [get_full_name $driver] $master $before \
+        [endpoint_slack $pin slow max]]
+    }
+    set node [get_pins -of_objects $driver -filter "direction == input"]
+  }
+}
+puts "VT_REPORT clock gate enables: [llength $gate_steps] clock cells one threshold voltage slower ([join $gate_steps {; }])"
+
 # HOLD
 # On the worst path to an endpoint under VT_HOLD_MARGIN at the fast corner, one cell at a time becomes one threshold
 # voltage slower while the worst setup through it at the slow corner stays at VT_SETUP_MARGIN
