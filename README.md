@@ -10,59 +10,55 @@ the root. On data symbols the node projects its samples, applies the whitening
 factor broadcast by the root and adds the result into the chain. It runs at
 1.0 GHz at the SS corner and takes one resource element every 8 cycles.
 
-![Routed node of the final database: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
+![Routed node of the database of 54d8527: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
 
-The final database of the repaired design: `make signoff` from an empty build folder at commit f117bb0 through GDS, resumed at 61cbd96 after script faults past the layout (`runs/chain-window.rst`).
+The final database: `make signoff THREADS=12` from an empty build folder in a clean clone at commit 54d8527, run once without a stop (`runs/chain-lead.rst`).
 
 **Status.** The design holds seven RTL repairs (D1 to D7 of the design
 review), each with a directed run that fails before it (`runs/repairs.rst`,
-`tb/directed_runs`). Since release 1.0.1 its `chain_out` launch is built from
-SLVT cells with strong port buffers, and the `chain_in` lead at FF in the
-constraints is 80 ps in place of 84 (`runs/chain-window.rst`). The die is
+`tb/directed_runs`). Its `chain_out` launch is built from SLVT cells with
+strong port buffers, and the `chain_in` leads in the constraints are 62, 68
+and 70 ps at SS, TT and FF (`runs/chain-lead.rst`). The die is
 195.912 x 163.62 um, against 195.264 x 163.08 um for release 1.0.1, and the
 pins moved with it (`ring_clk` at 30.30 um from the west edge against 30.20).
-The layout was built by `make signoff THREADS=8` from an empty folder at
-f117bb0 through GDS without a stop; the run was then resumed in the same
-folder three times after script faults in the views and the finish stage
-(fixed by 7cc09ee, 4a950e7 and 61cbd96), so finish, views, sign-off and the
-project's checks come from 61cbd96. Sign-off there gives **SIGNOFF OPEN**:
-every check passes and the power goal (34.56 mW against 32.8) stays open as
-listed, so the design is **not signed off**. Of the project's own checks,
-`make chain-window` misses its 10 ps setup margin at SS by 0.1 ps (9.9 ps on
-one register); every other passes. `signoff run --release` was not run, since
-its bars allow nothing open. The power grid keeps M5 straps, listed open
-against power on M8 and M9 alone. Release 1.0.1 (commit bab6223,
+On the database of 54d8527 `make chain-window` passes (SS setup 25.8 ps), but
+sign-off gives **SIGNOFF FAIL**: setup at SS misses by 0.1 ps on one clock-gate
+enable (`cov_ready` into `u_cov.u_cov0_gate.u_icg`), and the power goal
+(34.56 mW against 32.8) stays open as listed, so the design is **not signed
+off**. Commit ba6e9da lets the threshold-voltage stage delay such a gate's
+clock; `make signoff` was resumed from that stage at ba6e9da in the same
+folder, and its result is not in this tree. `signoff run --release` was not
+run, since its bars allow nothing open. The power grid keeps M5 straps,
+listed open against power on M8 and M9 alone. Release 1.0.1 (commit bab6223,
 `runs/release.rst`) is the last design that gave SIGNOFF PASS. No ECO script
-or metal patch became unused with this layout: the threshold-voltage stage's
-`chain_out` launch and `chain_in` window sections ran in it and changed no
-cell.
+or metal patch became unused with this layout.
 
 ## Targets and results
 
-Every figure comes from that run: sign-off's own checks at 61cbd96, or the
+Every figure comes from that run: sign-off's own checks at 54d8527, or the
 project's check named in the last column, run by the same target on the same
 database. Placement figures come from the flow reports of the run from the
 empty folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | +3.6 ps (`u_cov.write_data[168]`); TT +92.7, FF +139.7 | sign-off `slack` |
-| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | +14.2 ps at SS, +8.0 at TT, +0.9 at FF (`u_contrib.g_entry[5].u_tag.q[25]`) | sign-off `slack` |
+| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | **missed** by 0.1 ps (-0.000141 ns, `cov_ready` to `u_cov.u_cov0_gate.u_icg/ENA`, 1 of 25,277 endpoints) | sign-off `slack` |
+| Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | +9.9 ps at SS, +3.2 at TT, +1.1 at FF (`u_contrib.g_entry[5].u_tag.q[29]`) | sign-off `slack` |
 | `chain_out` from the clock pin | 650 ps outside, 10 fF | setup +17.1 ps at SS | sign-off `slack` |
-| Scan shift | setup and hold at 10 ns, `chain_out` timed from the clock pin | setup +846.3 ps at SS, hold +0.9 ps at FF | sign-off `slack` |
-| Port registers to the mean clock arrival | 50 ps | 43.3 ps at SS, 33.5 at TT, 30.1 at FF (566 port registers) | sign-off `clocks` |
-| Clock-pin slew | 60 ps at TT | 46.3 ps (12,066 clock pins) | sign-off `clocks` |
-| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps, the constraints' leads at least the derived ones | **missed** by 0.1 ps: SS setup 9.9 ps (`u_chain.input_data[20]`); hold +94.1, +33.6, +2.2 ps; leads derived 58.3, 62.1, 66.2 ps against 62, 74, 80 | `checks/chain_in_window.tcl` |
+| Scan shift | setup and hold at 10 ns, `chain_out` timed from the clock pin | setup +845.7 ps at SS, hold +1.1 ps at FF | sign-off `slack` |
+| Port registers to the mean clock arrival | 50 ps | 43.9 ps at SS, 33.9 at TT, 29.2 at FF (566 port registers) | sign-off `clocks` |
+| Clock-pin slew | 60 ps at TT | 45.5 ps (12,066 clock pins) | sign-off `clocks` |
+| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps, the constraints' leads at least the derived ones | passes: SS setup 25.8 ps; hold +77.5, +27.6, +3.8 ps; leads derived 58.3, 62.1, 66.3 ps against 62, 68, 70 | `checks/chain_in_window.tcl` |
 | Throughput | at most 10.9 cycles per element | 8.000 (workload run) | sign-off `bench` |
 | Chain and broadcast latency | 4 and 3 cycles | 4 and 3 in every bench run | sign-off `bench` |
-| Placed cells | about 66,000 (plan revised after the second pass) | 62,632 at global placement; 74,069 routed with clock and hold buffers; 58,711 without buffers and ties | flow reports; sign-off `size` |
+| Placed cells | about 66,000 (plan revised after the second pass) | 62,632 at global placement; 74,072 routed with clock and hold buffers; 58,711 without buffers and ties | flow reports; sign-off `size` |
 | Outline | 1.2:1, 54% starting utilization, die at most 32,200 um2 | 193.8 x 161.5 um core (1.200), die 32,055 um2; 54.4% at global placement, 54.6% with the scan chains stitched | flow reports; sign-off `goals` |
 | Routed utilization | | 60.4% of the core | `checks/utilization.py` |
-| SLVT share | at most 32% of cells | 9.3% of 74,069 cells | `checks/slvt_share.py` |
-| Static IR drop | at most 3% per rail | 2.20% on VDD (15.4 mV), 2.18% on VSS, with 3 mW a SRAM | sign-off `ir` |
-| Idle power | at most 15% of full load | 12.1% (2.229 of 18.424 mW) | `make power-ratios`, TT, extracted wires |
-| Partial-load power | at most 45% of full load | 35.2% (6.492 mW) | as above |
-| Full-load power at SS, 3 mW a SRAM | | 32.76 mW (standard cells 16.89 mW) | as above, at SS |
+| SLVT share | at most 32% of cells | 9.5% of 74,072 cells | `checks/slvt_share.py` |
+| Static IR drop | at most 3% per rail | 2.20% on VDD (15.4 mV), 2.19% on VSS, with 3 mW a SRAM | sign-off `ir` |
+| Idle power | at most 15% of full load | 12.1% (2.231 of 18.431 mW) | `make power-ratios`, TT, extracted wires |
+| Partial-load power | at most 45% of full load | 35.2% (6.494 mW) | as above |
+| Full-load power at SS, 3 mW a SRAM | | 32.77 mW (standard cells 16.90 mW) | as above, at SS |
 | Full-load power at TT, sign-off | goal 32.8 mW | **open**: 34.56 mW (workload run) | sign-off `power`, `goals` |
 | Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 97.56% of lines, 97.0% of branches | sign-off `coverage` |
@@ -70,10 +66,10 @@ empty folder.
 | Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh` |
 | Four-state reset | no unknown control output | passes | `checks/four_state/run.sh` |
 | Timing views | no arc kinder than the block's derated timing | every port arc of the early and late Liberty at SS, TT and FF equal to the block's derated timing (within 0.01 ps), 88 items | `make check-views` |
-| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +24.7 ps at FF, +53.2 at TT, +106.0 at SS; setup +363.4 ps at SS with 300 ps of wire; with the next node's pin alone, hold +19.9 ps at FF (at least -0.3) | `make check-hop-flat` |
-| Chain hop on the views | met as flat, never kinder than flat | hold +22.4 ps at FF, 1.0 to 5.0 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
-| CI time | about 20 minutes | 19.5 minutes (1168 s), 13 of 13 steps passing, in a clean clone with an empty HOME | `.ci/run` on 48c1d8f |
-| Block sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, `goals` open on `power_mw` (listed in `signoff/pending`); not signed off | sign-off, `--record`, at 61cbd96 |
+| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +16.5 ps at FF, +41.8 at TT, +89.9 at SS; setup +378.3 ps at SS; with the next node's pin alone, hold +11.9 ps at FF (at least -0.3) | `make check-hop-flat` |
+| Chain hop on the views | met as flat, never kinder than flat | hold +14.3 ps at FF at 10 fF, 0.9 to 5.0 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
+| CI time | about 20 minutes | 18.4 minutes (1106 s), 13 of 13 steps passing, in a clean clone with an empty HOME | `.ci/run` on 54d8527 |
+| Block sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed, `slack` failed (setup at SS, 0.1 ps), `goals` open on `power_mw` (listed in `signoff/pending`); not signed off | sign-off, `--record`, at 54d8527 |
 
 The power figures rest on typical-only SRAM views and are estimates for the
 macros; the ratios count standard cells only.
@@ -83,17 +79,13 @@ Open or weak:
 - The power goal of 32.8 mW at TT is open at 34.56 mW: the release 1.1
   clock-tree power changes were taken out of this layout
   (`runs/power-recovery.rst`), and the goal stands in `signoff/pending`.
-- `make chain-window` misses its 10 ps setup margin at SS by 0.1 ps on
-  `u_chain.input_data[20]`, whose window is 21.7 ps but mostly hold (11.8 ps
-  at FF). Its data path is SLVT from end to end and its clock delay cells are
-  RVT, so the threshold-voltage stage cannot move it. The FF lead in the
-  constraints stands 13.8 ps over the derived one, so a next layout can lower
-  it; that was not run.
-- The final margins are small: setup +3.6 ps at SS, hold +0.9 ps at FF.
-- No single uninterrupted run from an empty folder built the whole result: the
-  run at f117bb0 built every stage through GDS, and finish, views, sign-off
-  and the checks ran again at 61cbd96 after script faults
-  (`runs/chain-window.rst`).
+- Sign-off's setup at SS misses by 0.1 ps on the enable of the first
+  covariance SRAM's clock gate, whose data path is SLVT from end to end; the
+  resumed run at ba6e9da, which delays that gate's clock, is not recorded here.
+- The final margins are small: hold +1.1 ps at FF, and the worst setup is the
+  miss above.
+- The result at ba6e9da, once recorded, comes from a run resumed at the
+  threshold-voltage stage, not from one run from an empty folder.
 - The views hold single setup and hold figures taken at the harshest input
   edge, so they read a hop up to 5.0 ps harsher than the flat netlists. The
   reset inputs keep the model's arcs, which stand for the one-cycle bounds of
