@@ -39,7 +39,8 @@ The run
 -------
 
 ``make signoff THREADS=12`` in a clean clone at 54d8527 with an empty build
-folder, from 16:56 to 22:29 UTC (5 h 33 min), without a stop. The flow's
+folder, from 16:56 to 22:29 UTC (5 h 33 min), without a stop. Global routing
+left no overflow (M2 36.0%, M3 36.6%). The flow's
 figures at SS (WNS, TNS) and FF (hold WNS), from the stages' own reports:
 
 .. list-table::

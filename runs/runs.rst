@@ -484,3 +484,13 @@ run give sign-off's own figures, with extracted wires.
      - 0
      - 74,069
      - 11,571
+   * - `The chain_in lead <chain-lead.rst>`_
+     - f84b0b8
+     - ``make signoff THREADS=12`` from an empty folder at 54d8527, one run without a stop; sign-off FAIL (setup at SS, 0.1 ps, one clock-gate enable; power goal listed); ``chain-window`` SS setup 25.8 ps
+     - -0.1
+     - -0.1
+     - +1.1
+     - 0
+     - 0
+     - 74,072
+     - 11,571
