@@ -127,34 +127,39 @@ set launch_cells [get_cells -quiet {chain_out_clock_delay_* chain_out_clock_eco_
 set leads [chain_out_leads]
 puts "VT_REPORT chain_out launch before: leads [dict map {corner lead} $leads {format %.1f $lead}] ps,\
  chain_out setup [format %.1f [lindex [chain_out_margins $chain_out_registers] 0]] ps"
-set launch_steps {}
-while {[lead_excess $leads] > 0} {
-  set best ""
-  set best_setup -1e9
-  foreach cell $launch_cells {
-    set master [neighbour_vt $cell slower]
-    if {$master eq ""} {
-      continue
-    }
-    set old [get_property $cell ref_name]
-    replace_cell $cell $master
-    lassign [chain_out_margins $chain_out_registers] setup hold
-    if {$setup >= $::env(CHAIN_OUT_VT_MARGIN) && $hold >= $::env(VT_HOLD_MARGIN) && $setup > $best_setup} {
-      set best [list $cell $master]
-      set best_setup $setup
-    }
-    replace_cell $cell $old
-  }
-  if {$best eq ""} {
-    break
-  }
-  replace_cell {*}$best
-  lappend launch_steps "[get_full_name [lindex $best 0]] [lindex $best 1]"
+# Launch cells slower while a lead exceeds its figure; run again after the clock gate section, which moves the mean
+proc delay_launch_to_leads {} {
+  set steps {}
   set leads [chain_out_leads]
+  while {[lead_excess $leads] > 0} {
+    set best ""
+    set best_setup -1e9
+    foreach cell $::launch_cells {
+      set master [neighbour_vt $cell slower]
+      if {$master eq ""} {
+        continue
+      }
+      set old [get_property $cell ref_name]
+      replace_cell $cell $master
+      lassign [chain_out_margins $::chain_out_registers] setup hold
+      if {$setup >= $::env(CHAIN_OUT_VT_MARGIN) && $hold >= $::env(VT_HOLD_MARGIN) && $setup > $best_setup} {
+        set best [list $cell $master]
+        set best_setup $setup
+      }
+      replace_cell $cell $old
+    }
+    if {$best eq ""} {
+      break
+    }
+    replace_cell {*}$best
+    lappend steps "[get_full_name [lindex $best 0]] [lindex $best 1]"
+    set leads [chain_out_leads]
+  }
+  puts "VT_REPORT chain_out launch after [llength $steps] steps ([join $steps {, }]): leads\
+   [dict map {corner lead} $leads {format %.1f $lead}] ps against [dict map {corner lead} $::chain_in_leads {set lead}],\
+   chain_out setup [format %.1f [lindex [chain_out_margins $::chain_out_registers] 0]] ps"
 }
-puts "VT_REPORT chain_out launch after [llength $launch_steps] steps ([join $launch_steps {, }]): leads\
- [dict map {corner lead} $leads {format %.1f $lead}] ps against [dict map {corner lead} $::chain_in_leads {set lead}],\
- chain_out setup [format %.1f [lindex [chain_out_margins $chain_out_registers] 0]] ps"
+delay_launch_to_leads
 
 # SETUP
 # Each data cell on the worst path to an endpoint under VT_SETUP_MARGIN at the slow corner becomes one threshold
@@ -441,6 +446,7 @@ foreach {pin path_pins} [short_paths max slow $::env(VT_SETUP_MARGIN)] {
   }
 }
 puts "VT_REPORT clock gate enables: [llength $gate_steps] clock cells one threshold voltage slower ([join $gate_steps {; }])"
+delay_launch_to_leads
 
 # HOLD
 # On the worst path to an endpoint under VT_HOLD_MARGIN at the fast corner, one cell at a time becomes one threshold
