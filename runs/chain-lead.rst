@@ -138,3 +138,23 @@ gate enables, which makes the clock cells above such a gate slower instead
 (on this database: ``clkbuf_1_1_0_clk`` to LVT, enable +7.0 ps). ``make
 signoff`` was resumed at ba6e9da in the same folder; its stamps redo the
 threshold-voltage stage and everything after it.
+
+Resumed at ba6e9da
+------------------
+
+The stage slowed ``clkbuf_1_1_0_clk`` to LVT (enable -0.4 to +7.0 ps; the
+nearer buffers ``clkbuf_3_7_0_clk`` and ``clkbuf_2_3_0_clk`` were refused by
+the stage's margins), and read WNS +1.9 ps, TNS 0, hold +1.1 ps. Sign-off
+gave::
+
+    SIGNOFF OPEN irc_node (not signed off): 26 passed; open: goals
+
+with setup +1.9 ps at SS (``u_cov.write_data[251]``), hold +9.9, +3.2 and
++1.1 ps, ``chain_out`` setup +17.1 ps, port skew 43.4, 33.5 and 28.1 ps and
+power 34.56 mW. But that buffer drives half of the tree, and the mean
+insertion at SS moved 4.7 ps later, so ``make chain-window`` derived an SS
+lead of 63.1 ps against the constraints' 62 and failed there (TT and FF
+passed, SS setup 21.8 ps). The stage's ``chain_out`` launch section had run
+before the clock gate section. Commit 669eeed runs it again afterwards, and
+``make signoff`` was stopped during the project's checks and resumed at
+669eeed in the same folder.

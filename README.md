@@ -26,8 +26,10 @@ sign-off gives **SIGNOFF FAIL**: setup at SS misses by 0.1 ps on one clock-gate
 enable (`cov_ready` into `u_cov.u_cov0_gate.u_icg`), and the power goal
 (34.56 mW against 32.8) stays open as listed, so the design is **not signed
 off**. Commit ba6e9da lets the threshold-voltage stage delay such a gate's
-clock; `make signoff` was resumed from that stage at ba6e9da in the same
-folder, and its result is not in this tree. `signoff run --release` was not
+clock; resumed from that stage, sign-off gave SIGNOFF OPEN with the power goal
+alone, but `make chain-window` then failed on the SS lead (63.1 ps derived
+against 62). Commit 669eeed delays the `chain_out` launch again after that
+step; its resumed run is not recorded in this tree (`runs/chain-lead.rst`). `signoff run --release` was not
 run, since its bars allow nothing open. The power grid keeps M5 straps,
 listed open against power on M8 and M9 alone. Release 1.0.1 (commit bab6223,
 `runs/release.rst`) is the last design that gave SIGNOFF PASS. No ECO script
@@ -80,11 +82,12 @@ Open or weak:
   clock-tree power changes were taken out of this layout
   (`runs/power-recovery.rst`), and the goal stands in `signoff/pending`.
 - Sign-off's setup at SS misses by 0.1 ps on the enable of the first
-  covariance SRAM's clock gate, whose data path is SLVT from end to end; the
-  resumed run at ba6e9da, which delays that gate's clock, is not recorded here.
+  covariance SRAM's clock gate, whose data path is SLVT from end to end. The
+  run resumed at ba6e9da cleared it but failed `make chain-window` at SS; the
+  run resumed at 669eeed is not recorded here.
 - The final margins are small: hold +1.1 ps at FF, and the worst setup is the
   miss above.
-- The result at ba6e9da, once recorded, comes from a run resumed at the
+- A result at ba6e9da or later comes from a run resumed at the
   threshold-voltage stage, not from one run from an empty folder.
 - The views hold single setup and hold figures taken at the harshest input
   edge, so they read a hop up to 5.0 ps harsher than the flat netlists. The
