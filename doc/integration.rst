@@ -8,9 +8,9 @@ joined and configured, and which figures of the macro the chip's own timing,
 grid and test must respect.
 
 Every figure names the run it comes from. "Final" is the database of ``make
-signoff`` on the repaired RTL, built from an empty folder at commit f117bb0
-through GDS and finished at 61cbd96, and its hand-off views from ``make
-views`` (run record The chain_in window). "Flat" is ``make check-hop-flat`` on
+signoff`` on the repaired RTL, built from an empty folder at commit 54d8527
+and resumed from the threshold-voltage stage at 669eeed, and its hand-off
+views from ``make views`` (run record The chain_in lead). "Flat" is ``make check-hop-flat`` on
 its netlist and extracted wires.
 
 Joining a chain
@@ -205,51 +205,52 @@ the registers.
      - FF
      - Source
    * - mean clock arrival, as sign-off's ``clocks`` check takes it
-     - 292.1 ps
-     - 231.2 ps
-     - 199.8 ps
+     - 297.0 ps
+     - 234.5 ps
+     - 201.5 ps
      - final, sign-off ``clocks``
    * - earliest register (``chain_out`` branch), nominal
-     - 153.0 ps
-     - 125.1 ps
-     - 110.3 ps
+     - 158.0 ps
+     - 130.0 ps
+     - 111.5 ps
      - final, nominal model, ``min_clock_tree_path``, rising edge
    * - latest register, nominal
-     - 369.2 ps
-     - 293.1 ps
-     - 254.5 ps
+     - 376.8 ps
+     - 298.7 ps
+     - 260.2 ps
      - final, nominal model, ``max_clock_tree_path``, rising edge
    * - earliest ``chain_out`` change after the ``clk`` pin, into 10 fF
-     - 232.3 to 238.5 ps
-     - 176.6 to 180.8 ps
-     - 145.8 to 149.5 ps
+     - 236.1 to 241.2 ps
+     - 178.8 to 182.4 ps
+     - 147.0 to 149.7 ps
      - final views, early Liberty, at 10 fF
    * - ``chain_in`` hold after the ``clk`` pin, largest
-     - 99.5 ps
-     - 94.7 ps
-     - 92.6 ps
+     - 114.9 ps
+     - 106.3 ps
+     - 100.1 ps
      - final views, Liberty
    * - ``chain_in`` lead *L* derived from the tree at a 10 fF hop
-     - 58.3 ps
-     - 62.1 ps
-     - 66.2 ps
+     - 59.4 ps
+     - 63.1 ps
+     - 66.7 ps
      - final, ``checks/chain_in_window.tcl``
    * - ``chain_in`` minimum input delay in the SDC
      - -62 ps
-     - -74 ps
-     - -80 ps
+     - -68 ps
+     - -70 ps
      - ``constraints/irc_node_chain_in.sdc``
    * - ``chain_in`` pin capacitance
-     - 0.68 to 1.32 fF
-     - 0.71 to 1.36 fF
-     - 0.76 to 1.41 fF
+     - 0.68 to 1.26 fF
+     - 0.71 to 1.29 fF
+     - 0.76 to 1.34 fF
      - final, Liberty
 
-The ``ring_clk`` mean arrival is 140.7 ps at SS, 106.2 ps at TT and 87.9 ps at
+The ``ring_clk`` mean arrival is 140.8 ps at SS, 106.3 ps at TT and 88.1 ps at
 FF (final, sign-off ``clocks``).
 
 The ``chain_out`` launch stands six SLVT delay buffers later than the root
-buffer, and its registers and port buffers are SLVT (SDFHx4 and BUFx6f), so
+buffer, on two LVT branch buffers, and its registers and port buffers are
+SLVT (SDFHx4 and BUFx6f), so
 the earliest register arrives later than the 100 to 120 ps of the plan.
 
 The chip's tree must deliver ``clk`` to the pins of adjacent nodes of a chain
@@ -262,12 +263,12 @@ lighter hop switches earlier and spends part of the allowance. The leads in the
 SDC must be at least the derived ones, which ``make chain-window`` checks. The
 ``ring_clk`` pins of adjacent nodes take the same 25 ps.
 
-The derived leads stand 3.7 ps (SS), 11.9 ps (TT) and 13.8 ps (FF) under the
+The derived leads stand 2.6 ps (SS), 4.9 ps (TT) and 3.3 ps (FF) under the
 SDC's on the final database. A change that launches ``chain_out`` earlier
 fails ``make chain-window`` once a derived lead passes the SDC's. The window
 check is harsher than the hop itself: its minimum input delay counts from the
-early, derated arrival of the reference register, so it reads +2.2 ps at FF
-where the flat hop reads +24.7 ps (Chain hop below).
+early, derated arrival of the reference register, so it reads +6.4 ps at FF
+where the flat hop reads +17.9 ps (Chain hop below).
 
 The budgets outside the node, in the functional mode, are:
 
@@ -348,37 +349,37 @@ where the nominal model gives one table for both.
      - TT
      - FF
    * - ``chain_in`` hold
-     - +19.1 to +20.7 ps
-     - +15.0 to +15.9 ps
-     - +12.8 to +13.4 ps
+     - +18.5 to +20.0 ps
+     - +14.6 to +15.5 ps
+     - +12.4 to +13.1 ps
    * - ``chain_in`` setup
-     - +24.0 to +26.2 ps
-     - +18.0 to +19.6 ps
-     - +14.7 to +15.9 ps
+     - +23.3 to +25.4 ps
+     - +17.5 to +19.1 ps
+     - +14.4 to +15.5 ps
    * - ``chain_out`` early clock-to-output
-     - -27.4 to -20.2 ps
-     - -19.5 to -14.6 ps
-     - -14.9 to -11.3 ps
+     - -28.2 to -21.0 ps
+     - -20.0 to -15.1 ps
+     - -15.2 to -11.6 ps
    * - ``chain_out`` late clock-to-output
-     - +12.4 to +19.3 ps
-     - +9.4 to +14.1 ps
-     - +7.7 to +11.2 ps
+     - +12.6 to +19.6 ps
+     - +9.5 to +14.2 ps
+     - +7.8 to +11.2 ps
    * - every port, hold
-     - +3.5 to +25.7 ps
-     - +2.7 to +19.3 ps
-     - +2.3 to +16.0 ps
+     - +3.5 to +26.2 ps
+     - +2.8 to +19.8 ps
+     - +2.3 to +16.3 ps
    * - every port, setup
-     - +9.9 to +33.0 ps
-     - +6.7 to +24.2 ps
-     - +4.9 to +20.7 ps
+     - +9.9 to +33.8 ps
+     - +6.7 to +24.7 ps
+     - +4.9 to +22.8 ps
    * - every port, early clock-to-output
-     - -131.5 to -18.2 ps
-     - -89.1 to -12.9 ps
-     - -65.4 to -9.8 ps
+     - -139.9 to -18.1 ps
+     - -93.9 to -12.8 ps
+     - -67.9 to -9.7 ps
    * - every port, late clock-to-output
-     - +8.5 to +44.7 ps
-     - +6.2 to +30.6 ps
-     - +4.8 to +23.8 ps
+     - +8.5 to +44.4 ps
+     - +6.2 to +30.8 ps
+     - +4.8 to +24.0 ps
 
 Figures are from the final views (``build/irc_node/views_model``).
 ``make check-views`` times every arc again on the routed database with the
@@ -405,43 +406,43 @@ two nodes on the views.
      - Views, 10 fF
      - Views, pin alone
    * - setup at SS
-     - +363.4 ps
-     - +372.8 ps
-     - +362.0 ps
-     - +368.6 ps
+     - +373.3 ps
+     - +383.1 ps
+     - +372.0 ps
+     - +378.9 ps
    * - hold at SS
-     - +106.0 ps
-     - +97.0 ps
-     - +101.8 ps
-     - +95.3 ps
+     - +93.7 ps
+     - +85.1 ps
+     - +89.5 ps
+     - +83.5 ps
    * - hold at TT
-     - +53.2 ps
-     - +46.9 ps
-     - +50.1 ps
-     - +45.7 ps
+     - +44.1 ps
+     - +37.9 ps
+     - +41.1 ps
+     - +36.7 ps
    * - hold at FF
-     - +24.7 ps
-     - +19.9 ps
-     - +22.4 ps
-     - +18.9 ps
+     - +17.9 ps
+     - +13.3 ps
+     - +15.7 ps
+     - +12.4 ps
 
 "10 fF" is the hop wire and the next node's pin together, and "pin alone" is
 that pin with no wire. The broadcast and ring hops, with the pin alone, hold
-at least 24.0 ps in every case (flat). The views read every hop harsher than
-the flat netlists, by 1.0 to 5.0 ps, which ``make check-hop-agreement`` holds
+at least 24.5 ps in every case (flat). The views read every hop harsher than
+the flat netlists, by 0.9 to 5.0 ps, which ``make check-hop-agreement`` holds
 to 20 ps, because their setup and hold arcs are single figures taken at the
 harshest input edge.
 
 Each ``chain_out`` to ``chain_in`` hop of the chip must carry at least 10 fF,
 wire and pin together. On M4, at the kit's 0.189 fF/um, that is at least
-49.3 um of wire for the lightest ``chain_in`` pin (0.68 fF at SS) and 45.4 um
-for the heaviest (1.41 fF at FF), so the chip routes every chain hop with at
+49.3 um of wire for the lightest ``chain_in`` pin (0.68 fF at SS) and 45.8 um
+for the heaviest (1.34 fF at FF), so the chip routes every chain hop with at
 least 50 um of M4 or the same capacitance on another layer. The straight hop
 across the 4 um gap between two nodes is about 0.8 fF.
 
 A lighter hop switches the upstream output earlier, but the strong port buffer
-keeps the difference small: with the pin alone the hop holds +19.9 ps at FF
-with 25 ps of skew, 4.8 ps under the 10 fF hop. ``make check-hop-flat`` fails
+keeps the difference small: with the pin alone the hop holds +13.3 ps at FF
+with 25 ps of skew, 4.6 ps under the 10 fF hop. ``make check-hop-flat`` fails
 when that bare-pin hold at FF falls under -0.3 ps.
 
 Scan

@@ -158,3 +158,64 @@ passed, SS setup 21.8 ps). The stage's ``chain_out`` launch section had run
 before the clock gate section. Commit 669eeed runs it again afterwards, and
 ``make signoff`` was stopped during the project's checks and resumed at
 669eeed in the same folder.
+
+Resumed at 669eeed
+------------------
+
+The stage's reports::
+
+    VT_REPORT clock gate enables: 1 clock cells one threshold voltage slower (clkbuf_1_1_0_clk BUFx12f_ASAP7_75t_L, enable -0.4 to 7.0 ps)
+    VT_REPORT chain_out launch after 2 steps (chain_out_clock_buffer_0 BUFx16f_ASAP7_75t_L, chain_out_clock_buffer_1 BUFx16f_ASAP7_75t_L): leads slow 59.4 fast 66.7 ps against slow 62 typical 68 fast 70, chain_out setup 12.4 ps
+    PLACE_REPORT swapped wns_ps 1.9 tns_ps 0.0 hold_wns_ps 1.1
+
+Its sign-off failed only on the ``pending`` row of the setup miss, under
+which nothing failed any more; the row was removed (a0e7d21) and
+``signoff run --record`` was run again on the same database at a0e7d21.
+The results of this database are in the README's targets table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of 61cbd96
+     - 54d8527
+     - 669eeed (final)
+   * - sign-off
+     - OPEN (power goal)
+     - FAIL (setup at SS)
+     - OPEN (power goal)
+   * - setup at SS, worst
+     - +3.6 ps
+     - -0.1 ps
+     - +1.9 ps
+   * - hold at FF, worst
+     - +0.9 ps
+     - +1.1 ps
+     - +1.1 ps
+   * - ``chain_out`` setup at SS
+     - +17.1 ps
+     - +17.1 ps
+     - +12.4 ps
+   * - ``chain_in`` window, SS setup
+     - 9.9 ps (fails)
+     - 25.8 ps
+     - 20.9 ps
+   * - derived leads at SS, TT, FF
+     - 58.3, 62.1, 66.2 ps (62, 74, 80)
+     - 58.3, 62.1, 66.3 ps (62, 68, 70)
+     - 59.4, 63.1, 66.7 ps (62, 68, 70)
+   * - power at TT (sign-off)
+     - 34.56 mW
+     - 34.56 mW
+     - 34.55 mW
+
+What stays unchecked or open
+----------------------------
+
+- The final database comes from the run at 54d8527 through the ECO stage,
+  with the threshold-voltage stage and everything after it from 669eeed, so
+  no single run from an empty folder at the final commit built it.
+- The LVT ``clkbuf_1_1_0_clk`` delays half of the tree at every corner; the
+  stage judged it at SS and FF only, and sign-off's TT figures come from the
+  sign-off run alone.
+- The power goal stays open (34.55 mW against 32.8).

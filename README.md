@@ -10,9 +10,9 @@ the root. On data symbols the node projects its samples, applies the whitening
 factor broadcast by the root and adds the result into the chain. It runs at
 1.0 GHz at the SS corner and takes one resource element every 8 cycles.
 
-![Routed node of the database of 54d8527: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
+![Routed node of the final database: PRJ, FAC and SMP along the north edge, COV0 and COV1 on the east edge, standard cells shaded by density, and the port groups on each side](runs/routed.png)
 
-The final database: `make signoff THREADS=12` from an empty build folder in a clean clone at commit 54d8527, run once without a stop (`runs/chain-lead.rst`).
+The final database: `make signoff THREADS=12` from an empty build folder in a clean clone at commit 54d8527 through the ECO stage, with the threshold-voltage stage, finish, views and checks resumed in the same folder at 669eeed (`runs/chain-lead.rst`).
 
 **Status.** The design holds seven RTL repairs (D1 to D7 of the design
 review), each with a directed run that fails before it (`runs/repairs.rst`,
@@ -21,36 +21,35 @@ strong port buffers, and the `chain_in` leads in the constraints are 62, 68
 and 70 ps at SS, TT and FF (`runs/chain-lead.rst`). The die is
 195.912 x 163.62 um, against 195.264 x 163.08 um for release 1.0.1, and the
 pins moved with it (`ring_clk` at 30.30 um from the west edge against 30.20).
-On the database of 54d8527 `make chain-window` passes (SS setup 25.8 ps), but
-sign-off gives **SIGNOFF FAIL**: setup at SS misses by 0.1 ps on one clock-gate
-enable (`cov_ready` into `u_cov.u_cov0_gate.u_icg`), and the power goal
-(34.56 mW against 32.8) stays open as listed, so the design is **not signed
-off**. Commit ba6e9da lets the threshold-voltage stage delay such a gate's
-clock; resumed from that stage, sign-off gave SIGNOFF OPEN with the power goal
-alone, but `make chain-window` then failed on the SS lead (63.1 ps derived
-against 62). Commit 669eeed delays the `chain_out` launch again after that
-step; its resumed run is not recorded in this tree (`runs/chain-lead.rst`). `signoff run --release` was not
-run, since its bars allow nothing open. The power grid keeps M5 straps,
-listed open against power on M8 and M9 alone. Release 1.0.1 (commit bab6223,
-`runs/release.rst`) is the last design that gave SIGNOFF PASS. No ECO script
-or metal patch became unused with this layout.
+On this database `make chain-window` passes at SS, TT and FF (SS setup
+20.9 ps), and sign-off passes every check but the power goal (34.55 mW
+against 32.8), which stays open as listed, so the design is **not signed
+off**. The run of `make signoff` at 669eeed reported SIGNOFF FAIL only
+because the pending row of the earlier setup miss had nothing left under it;
+the row was removed at a0e7d21. The layout did not come from one run from an
+empty folder at the final commit: the run at 54d8527 missed sign-off's setup
+by 0.1 ps on one clock-gate enable, and the fix (ba6e9da, 669eeed) changed the
+threshold-voltage stage only, which was resumed in the same folder. The power
+grid keeps M5 straps, listed open against power on M8 and M9 alone. Release
+1.0.1 (commit bab6223, `runs/release.rst`) is the last design that gave
+SIGNOFF PASS. No ECO script or metal patch became unused with this layout.
 
 ## Targets and results
 
-Every figure comes from that run: sign-off's own checks at 54d8527, or the
+Every figure comes from that database: sign-off's own checks of the run at 669eeed, or the
 project's check named in the last column, run by the same target on the same
 database. Placement figures come from the flow reports of the run from the
 empty folder.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | **missed** by 0.1 ps (-0.000141 ns, `cov_ready` to `u_cov.u_cov0_gate.u_icg/ENA`, 1 of 25,277 endpoints) | sign-off `slack` |
+| Core clock at SS, setup WNS | 0 ps at 1.0 GHz, 5% OCV, 30 ps uncertainty | +1.9 ps (`u_cov.write_data[251]`); TT +100.3, FF +141.7 | sign-off `slack` |
 | Hold at SS, TT and FF | 0 ps, 8 ps uncertainty | +9.9 ps at SS, +3.2 at TT, +1.1 at FF (`u_contrib.g_entry[5].u_tag.q[29]`) | sign-off `slack` |
-| `chain_out` from the clock pin | 650 ps outside, 10 fF | setup +17.1 ps at SS | sign-off `slack` |
+| `chain_out` from the clock pin | 650 ps outside, 10 fF | setup +12.4 ps at SS | sign-off `slack` |
 | Scan shift | setup and hold at 10 ns, `chain_out` timed from the clock pin | setup +845.7 ps at SS, hold +1.1 ps at FF | sign-off `slack` |
-| Port registers to the mean clock arrival | 50 ps | 43.9 ps at SS, 33.9 at TT, 29.2 at FF (566 port registers) | sign-off `clocks` |
+| Port registers to the mean clock arrival | 50 ps | 43.4 ps at SS, 33.5 at TT, 28.1 at FF (566 port registers) | sign-off `clocks` |
 | Clock-pin slew | 60 ps at TT | 45.5 ps (12,066 clock pins) | sign-off `clocks` |
-| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps, the constraints' leads at least the derived ones | passes: SS setup 25.8 ps; hold +77.5, +27.6, +3.8 ps; leads derived 58.3, 62.1, 66.3 ps against 62, 68, 70 | `checks/chain_in_window.tcl` |
+| `chain_in` window | hold met at SS, TT and FF, setup at SS at least 10 ps, the constraints' leads at least the derived ones | passes: SS setup 20.9 ps; hold +82.4, +30.8, +6.4 ps; leads derived 59.4, 63.1, 66.7 ps against 62, 68, 70 | `checks/chain_in_window.tcl` |
 | Throughput | at most 10.9 cycles per element | 8.000 (workload run) | sign-off `bench` |
 | Chain and broadcast latency | 4 and 3 cycles | 4 and 3 in every bench run | sign-off `bench` |
 | Placed cells | about 66,000 (plan revised after the second pass) | 62,632 at global placement; 74,072 routed with clock and hold buffers; 58,711 without buffers and ties | flow reports; sign-off `size` |
@@ -58,20 +57,20 @@ empty folder.
 | Routed utilization | | 60.4% of the core | `checks/utilization.py` |
 | SLVT share | at most 32% of cells | 9.5% of 74,072 cells | `checks/slvt_share.py` |
 | Static IR drop | at most 3% per rail | 2.20% on VDD (15.4 mV), 2.19% on VSS, with 3 mW a SRAM | sign-off `ir` |
-| Idle power | at most 15% of full load | 12.1% (2.231 of 18.431 mW) | `make power-ratios`, TT, extracted wires |
+| Idle power | at most 15% of full load | 12.1% (2.231 of 18.431 mW) | `make power-ratios`, TT, extracted wires, on the database of 54d8527 (the run at 669eeed had not finished them) |
 | Partial-load power | at most 45% of full load | 35.2% (6.494 mW) | as above |
 | Full-load power at SS, 3 mW a SRAM | | 32.77 mW (standard cells 16.90 mW) | as above, at SS |
-| Full-load power at TT, sign-off | goal 32.8 mW | **open**: 34.56 mW (workload run) | sign-off `power`, `goals` |
+| Full-load power at TT, sign-off | goal 32.8 mW | **open**: 34.55 mW (workload run) | sign-off `power`, `goals` |
 | Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 97.56% of lines, 97.0% of branches | sign-off `coverage` |
 | DRC, LVS, routing | no marker beyond a stock block's | pass (0 router violations, 0 open nets) | sign-off `drc`, `lvs`, `routing` |
 | Scan | every chain flushes | 9 chains pass on the final netlist | `checks/scan_shift/run.sh` |
 | Four-state reset | no unknown control output | passes | `checks/four_state/run.sh` |
 | Timing views | no arc kinder than the block's derated timing | every port arc of the early and late Liberty at SS, TT and FF equal to the block's derated timing (within 0.01 ps), 88 items | `make check-views` |
-| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +16.5 ps at FF, +41.8 at TT, +89.9 at SS; setup +378.3 ps at SS; with the next node's pin alone, hold +11.9 ps at FF (at least -0.3) | `make check-hop-flat` |
-| Chain hop on the views | met as flat, never kinder than flat | hold +14.3 ps at FF at 10 fF, 0.9 to 5.0 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
+| Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +17.9 ps at FF, +44.1 at TT, +93.7 at SS; setup +373.3 ps at SS with 300 ps of wire; with the next node's pin alone, hold +13.3 ps at FF (at least -0.3) | `make check-hop-flat` |
+| Chain hop on the views | met as flat, never kinder than flat | hold +15.7 ps at FF at 10 fF, 0.9 to 5.0 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
 | CI time | about 20 minutes | 18.4 minutes (1106 s), 13 of 13 steps passing, in a clean clone with an empty HOME | `.ci/run` on 54d8527 |
-| Block sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks passed, `slack` failed (setup at SS, 0.1 ps), `goals` open on `power_mw` (listed in `signoff/pending`); not signed off | sign-off, `--record`, at 54d8527 |
+| Block sign-off | SIGNOFF PASS | every check passes, `goals` open on `power_mw` (listed in `signoff/pending`); not signed off. The run at 669eeed gave SIGNOFF FAIL on its stale pending row alone | sign-off, `--record`, at 669eeed |
 
 The power figures rest on typical-only SRAM views and are estimates for the
 macros; the ratios count standard cells only.
@@ -81,14 +80,14 @@ Open or weak:
 - The power goal of 32.8 mW at TT is open at 34.56 mW: the release 1.1
   clock-tree power changes were taken out of this layout
   (`runs/power-recovery.rst`), and the goal stands in `signoff/pending`.
-- Sign-off's setup at SS misses by 0.1 ps on the enable of the first
-  covariance SRAM's clock gate, whose data path is SLVT from end to end. The
-  run resumed at ba6e9da cleared it but failed `make chain-window` at SS; the
-  run resumed at 669eeed is not recorded here.
-- The final margins are small: hold +1.1 ps at FF, and the worst setup is the
-  miss above.
-- A result at ba6e9da or later comes from a run resumed at the
-  threshold-voltage stage, not from one run from an empty folder.
+- The final margins are small: setup +1.9 ps at SS, hold +1.1 ps at FF.
+- No single uninterrupted run from an empty folder at the final commit built
+  the result: the run at 54d8527 built every stage, and the threshold-voltage
+  stage, finish, views, sign-off and the checks ran again at 669eeed in the
+  same folder (`runs/chain-lead.rst`).
+- The threshold-voltage stage makes `clkbuf_1_1_0_clk`, which drives half of
+  the tree, one threshold voltage slower to delay one clock gate's capture
+  clock; the stage judges that at SS and FF, and TT rests on sign-off alone.
 - The views hold single setup and hold figures taken at the harshest input
   edge, so they read a hop up to 5.0 ps harsher than the flat netlists. The
   reset inputs keep the model's arcs, which stand for the one-cycle bounds of
