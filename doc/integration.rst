@@ -514,10 +514,10 @@ chip's grid connects to them from above.
 
 The static drop limit of the specification is 3% on each rail, from the chip's
 supply to every cell, with 3 mW for each SRAM. The node's share is what its own
-grid drops from the straps: 2.20% on VDD (15.4 mV) and 2.18% on VSS (15.3 mV)
+grid drops from the straps: 2.20% on VDD (15.4 mV) and 2.19% on VSS (15.3 mV)
 at TT with the workload's activity (final, sign-off ``ir``), with every strap
 held at the supply along its length. The chip's grid down to the straps must
-therefore drop no more than 0.80% on VDD and 0.82% on VSS at each node.
+therefore drop no more than 0.80% on VDD and 0.81% on VSS at each node.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ therefore drop no more than 0.80% on VDD and 0.82% on VSS at each node.
      - 6.49 mW (35.2% of full load)
      - as above
    * - full load at TT, SRAMs at 3 mW each
-     - 34.56 mW
+     - 34.55 mW
      - final, sign-off ``power``
    * - full load at SS, SRAMs at 3 mW each
      - 32.76 mW (standard cells 16.89 mW)
