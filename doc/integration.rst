@@ -526,7 +526,7 @@ therefore drop no more than 0.80% on VDD and 0.81% on VSS at each node.
      - Figure
      - Source
    * - full load at TT, standard cells
-     - 18.42 mW
+     - 18.43 mW
      - final, ``make power-ratios`` on the routed database with extracted wires
    * - idle at TT, standard cells
      - 2.23 mW (12.1% of full load)

@@ -57,9 +57,9 @@ empty folder.
 | Routed utilization | | 60.4% of the core | `checks/utilization.py` |
 | SLVT share | at most 32% of cells | 9.5% of 74,072 cells | `checks/slvt_share.py` |
 | Static IR drop | at most 3% per rail | 2.20% on VDD (15.4 mV), 2.19% on VSS, with 3 mW a SRAM | sign-off `ir` |
-| Idle power | at most 15% of full load | 12.1% (2.231 of 18.431 mW) | `make power-ratios`, TT, extracted wires, on the database of 54d8527 (the run at 669eeed had not finished them) |
-| Partial-load power | at most 45% of full load | 35.2% (6.494 mW) | as above |
-| Full-load power at SS, 3 mW a SRAM | | 32.77 mW (standard cells 16.90 mW) | as above, at SS |
+| Idle power | at most 15% of full load | 12.1% (2.228 of 18.428 mW) | `make power-ratios`, TT, extracted wires |
+| Partial-load power | at most 45% of full load | 35.2% (6.491 mW) | as above |
+| Full-load power at SS, 3 mW a SRAM | | 32.76 mW (standard cells 16.89 mW) | as above, at SS |
 | Full-load power at TT, sign-off | goal 32.8 mW | **open**: 34.55 mW (workload run) | sign-off `power`, `goals` |
 | Mutants | 26 of 30, 14 of 20 in control | 90% of all and 90% in control; survivors listed in `runs/mutants.rst` | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 97.56% of lines, 97.0% of branches | sign-off `coverage` |
