@@ -10,8 +10,8 @@ irc_node,exceptions,15
 irc_node,hold_slack_ns,0.001115
 irc_node,max_delays_ns,1
 irc_node,period_ns,1
-irc_node,power_mw,34.563
-irc_node,setup_slack_ns,-0.000141
+irc_node,power_mw,34.5536
+irc_node,setup_slack_ns,0.001912
 irc_node,synth_cells,63210
 irc_node,timed_endpoints,50948
 irc_node,wire_length_um,489538
