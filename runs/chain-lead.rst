@@ -170,7 +170,10 @@ The stage's reports::
 
 Its sign-off failed only on the ``pending`` row of the setup miss, under
 which nothing failed any more; the row was removed (a0e7d21) and
-``signoff run --record`` was run again on the same database at a0e7d21.
+``signoff run --record`` was run again on the same database at a0e7d21::
+
+    SIGNOFF OPEN irc_node (not signed off): 27 passed; open: goals
+
 The results of this database are in the README's targets table.
 
 .. list-table::

@@ -26,7 +26,8 @@ On this database `make chain-window` passes at SS, TT and FF (SS setup
 against 32.8), which stays open as listed, so the design is **not signed
 off**. The run of `make signoff` at 669eeed reported SIGNOFF FAIL only
 because the pending row of the earlier setup miss had nothing left under it;
-the row was removed at a0e7d21. The layout did not come from one run from an
+the row was removed at a0e7d21, and `signoff run --record` on the same
+database then gave **SIGNOFF OPEN** (27 passed, the power goal open). The layout did not come from one run from an
 empty folder at the final commit: the run at 54d8527 missed sign-off's setup
 by 0.1 ps on one clock-gate enable, and the fix (ba6e9da, 669eeed) changed the
 threshold-voltage stage only, which was resumed in the same folder. The power
@@ -70,7 +71,7 @@ empty folder.
 | Chain hop, flat | hold and setup met with 25 ps between the `clk` pins and 10 fF on the hop | hold +17.9 ps at FF, +44.1 at TT, +93.7 at SS; setup +373.3 ps at SS with 300 ps of wire; with the next node's pin alone, hold +13.3 ps at FF (at least -0.3) | `make check-hop-flat` |
 | Chain hop on the views | met as flat, never kinder than flat | hold +15.7 ps at FF at 10 fF, 0.9 to 5.0 ps harsher than flat on all 16 hops | `make check-hop`, `make check-hop-agreement` |
 | CI time | about 20 minutes | 18.4 minutes (1106 s), 13 of 13 steps passing, in a clean clone with an empty HOME | `.ci/run` on 54d8527 |
-| Block sign-off | SIGNOFF PASS | every check passes, `goals` open on `power_mw` (listed in `signoff/pending`); not signed off. The run at 669eeed gave SIGNOFF FAIL on its stale pending row alone | sign-off, `--record`, at 669eeed |
+| Block sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks passed, `goals` open on `power_mw` (listed in `signoff/pending`); not signed off. The run of `make signoff` at 669eeed gave SIGNOFF FAIL on its stale pending row alone | sign-off, `--record`, at a0e7d21 on the database of 669eeed |
 
 The power figures rest on typical-only SRAM views and are estimates for the
 macros; the ratios count standard cells only.
