@@ -30,7 +30,9 @@ the row was removed at a0e7d21, and `signoff run --record` on the same
 database then gave **SIGNOFF OPEN** (27 passed, the power goal open). The layout did not come from one run from an
 empty folder at the final commit: the run at 54d8527 missed sign-off's setup
 by 0.1 ps on one clock-gate enable, and the fix (ba6e9da, 669eeed) changed the
-threshold-voltage stage only, which was resumed in the same folder. The power
+threshold-voltage stage only, which was resumed in the same folder. `signoff run --release` was started on the final
+database but had not ended when this was written; it cannot pass, since its
+bars allow nothing open and the power goal is. The power
 grid keeps M5 straps, listed open against power on M8 and M9 alone. Release
 1.0.1 (commit bab6223, `runs/release.rst`) is the last design that gave
 SIGNOFF PASS. No ECO script or metal patch became unused with this layout.
